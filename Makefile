@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------
+# Makefile   Model, testbench, flow and sign-off targets
+# ------------------------------------------------------------------
+
+PYTHON  ?= python3
+THREADS ?= 8
+SIGNOFF ?= signoff
+OUT     := build/signoff
+
+export THREADS
+
+.PHONY: all model cases check-cases bench bench-tile mutants early ci signoff clean
+
+all: tile-place top-place
+
+# ------------------------------------------------------------------
+# Model and test cases
+# ------------------------------------------------------------------
+model:
+	$(PYTHON) model/fafnir_model.py --self-test
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+# ------------------------------------------------------------------
+# Testbench and mutants on the RTL
+# ------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/fafnir_cpr.toml --only lock,design,bench --out $(OUT)/bench_top
+
+bench-tile:
+	$(SIGNOFF) run signoff/fafnir_tile.toml --only lock,design,bench --out $(OUT)/bench_tile
+
+mutants:
+	$(SIGNOFF) run signoff/fafnir_cpr.toml --only mutants --out $(OUT)/mutants_top
+	$(SIGNOFF) run signoff/fafnir_tile.toml --only mutants --out $(OUT)/mutants_tile
+
+# ------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------
+include flow/tile.mk
+include flow/top.mk
+
+# ------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# ------------------------------------------------------------------
+early: tile-place top-synth
+	$(SIGNOFF) run signoff/fafnir_tile.toml --early build/fafnir_tile/placed.odb
+	$(SIGNOFF) run signoff/fafnir_cpr.toml --early build/fafnir_cpr/synth.v
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/fafnir_tile build/fafnir_cpr build/signoff
