@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fafnir_cpr_tb",
     "files": [
@@ -28,7 +36,9 @@
       "tb/fafnir_cpr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
@@ -40,6 +50,7 @@
       "+test=decision_carry",
       "+test=reset_mid",
       "+test=slips",
+      "+test=random_traffic",
       "+test=saturate",
       "+test=control",
       "+test=control_traffic",
@@ -50,7 +61,18 @@
   "model": "model/fafnir_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fafnir_tile.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fafnir_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
