@@ -142,7 +142,7 @@ At every edge at which the core is in reset:
 * the core side of the command handshake is cleared.
 
 The first input cycle accepted after a core reset is the one sampled at
-the first edge at which the core is out of reset (the fifth edge after
+the first edge at which the core is out of reset (the fourth edge after
 the edge that first samples ``rst_n`` high). A core reset does not
 change the holding registers, the configuration registers or the
 register port, which keeps answering. STATUS.CORE_RESET follows the
