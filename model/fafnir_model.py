@@ -330,6 +330,11 @@ def simulate(lines, bits):
     count = len(lines)
     result = CaseResult()
 
+    for number, line in enumerate(lines):
+        for sym_i, sym_q in line[2]:
+            if not (-128 <= sym_i <= 127 and -128 <= sym_q <= 127):
+                raise ValueError("line %d holds a symbol outside 8 bits: (%d, %d)" % (number, sym_i, sym_q))
+
     in_reset = [edge >= RESET_DELAY and lines[edge - RESET_DELAY][0] == 0 for edge in range(count)]
     first_reset = next((edge for edge in range(count) if in_reset[edge]), count)
     accepted = [edge >= first_reset and not in_reset[edge] and lines[edge][1] == 1

@@ -300,9 +300,9 @@ def case_extremes(bits):
                 draw = rng.random()
                 i = q = top if sign > 0 else -top - 1
                 if draw < 0.12:
-                    i -= 1
+                    i -= sign
                 elif draw < 0.24:
-                    q -= 1
+                    q -= sign
                 symbols.append((i << shift, q << shift))
             patterns.append(symbols)
 

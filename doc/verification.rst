@@ -1,0 +1,312 @@
+==========================================
+Fafnir-CPR verification
+==========================================
+
+1. Testbench
+============
+
+1.1 Structure
+-------------
+
+The top level is verified by one self-checking testbench,
+``fafnir_cpr_tb`` in ``tb/fafnir_cpr_tb.sv``. It is written from the
+interface datasheet (Fafnir-CPR interface) and the specification
+(Fafnir-CPR carrier phase recovery), instantiates ``fafnir_cpr`` once as
+``dut`` with its default parameters, and observes it only at its ports.
+Expected data comes from the reference model through the case files in
+``tests/cases``, whose format is given in the reference model datasheet
+(Fafnir-CPR reference model, section 2).
+
+The testbench consists of the parts listed in the table below.
+
+=======================  =====================================================================
+Part                     Function
+=======================  =====================================================================
+Clocks                   ``clk`` at the period of ``+period_ns``, ``cfg_clk`` at 5 ns
+Data player              drives case lines, compares ``fec_valid`` and ``fec_data``
+Register host            performs one access at a time and waits for ``cfg_ack``
+Core port monitor        checks ``fec_valid`` and the hold of ``fec_data`` in every cycle
+Register port monitor    checks ``cfg_ack`` and ``cfg_rdata`` in every cycle
+Runs                     one process for each run, selected by ``+test=NAME``
+=======================  =====================================================================
+
+Each run ends with BENCH PASS as its last line only if every check has
+passed, and with BENCH FAIL otherwise. A watchdog per run (15 us of
+simulated time for a data run, up to 120 us for ``saturate``) ends a
+run that hangs. The twelve runs take about 10 s together in Verilator.
+
+1.2 Clocks and stimulus
+-----------------------
+
+``cfg_clk`` starts after an odd number of picoseconds taken from a hash
+of the run's name, so each run meets the crossings at its own alignment
+and no ``cfg_clk`` edge falls in the same time step as a ``clk`` edge.
+Within a run the alignment moves by 560 ps every ``cfg_clk`` cycle,
+because 5 ns is not a multiple of 0.888 ns. Random choices (cut lines,
+waits and commands) come from a generator seeded by the same hash, so
+every run repeats exactly.
+
+Line c of a case is driven at the falling ``clk`` edge before rising
+edge c, and the outputs that it expects are compared at the falling
+edge after it. The register host drives its requests at the falling
+``cfg_clk`` edge, drops them when it sees ``cfg_ack``, and presents the
+next access one cycle later.
+
+Every run starts with both resets low and releases ``cfg_rst_n`` after
+six ``cfg_clk`` cycles. Its first case then opens with its own core
+reset. A core reset in mid-traffic is made by cutting one case at a line
+and going on with another case from its line 4, which leaves exactly the
+minimum of 16 lines with ``rst_n`` low. The first four edges after the
+cut are compared with the first case's expected outputs and every later
+edge with the second case's. A configuration reset is driven directly
+and is held low for exactly four sampling edges.
+
+1.3 Checks in every cycle
+-------------------------
+
+Two monitors check the port rules in every cycle of every run. They
+work from ``rst_n``, ``eq_valid``, ``cfg_rst_n`` and ``cfg_req`` alone,
+independently of the case files. The core is taken to be in reset at an
+edge exactly when ``rst_n`` was sampled low four edges before, and the
+configuration logic when ``cfg_rst_n`` was sampled low two edges before
+(interface datasheet, sections 4.1 and 4.2). The rules are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Rule
+     - Interface section
+   * - ``fec_valid`` after edge e is high exactly when ``eq_valid`` was
+       sampled high at edge e-23 and the core was out of reset at every
+       edge from e-23 to e. It is checked from the first edge in reset on.
+     - 2, 4.1
+   * - ``fec_data`` holds its value while ``fec_valid`` is low, from the
+       first output on.
+     - 2
+   * - ``cfg_ack`` is high in exactly the cycle after each edge with
+       ``cfg_req`` high, ``cfg_ack`` low and the configuration logic out of
+       reset.
+     - 3.1, 4.2
+   * - ``cfg_rdata`` is zero whenever ``cfg_ack`` is low.
+     - 3.1, 4.2
+
+2. Runs
+=======
+
+The runs are listed in the table below. The data runs compare
+``fec_valid`` in every line with check_valid set and ``fec_data`` in
+every line with check_data set, and print the first mismatching lanes
+with their expected and actual I', Q' and b1 b0. Once the case has
+drained, the slip counters are read by a SNAPSHOT command and the
+sixteen SNAPSHOT registers and compared with the case's counts. The
+register port is idle and ``cfg_rst_n`` is high while a data run plays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 34 20
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Covers
+   * - ``workload``
+     - 2,936 valid cycles in a row of QPSK with phase noise, frequency
+       offset and slips
+     - data, counters, the figures of section 3
+     - R1, S2, interface 2
+   * - ``gaps``
+     - single invalid cycles at each position, runs of them, a gap at
+       the cycle boundary and a 200-cycle gap
+     - data, counters
+     - R3
+   * - ``extremes``
+     - full-scale and zero windows, rounding ties, saturation,
+       arctangent corners
+     - data, counters
+     - R10
+   * - ``phase_ramp``
+     - phase ramps that cross a quadrant boundary at every block
+     - data, counters
+     - R1
+   * - ``decision_carry``
+     - quadrant changes across blocks and cycles
+     - data, counters
+     - R2
+   * - ``reset_mid``
+     - core resets in mid-traffic within the case, a first block with
+       phi at or above 128
+     - data, counters (counter 0 after the first block)
+     - R7, interface 4.1
+   * - ``slips``
+     - steps of 95 to 97, 127 and 128 in both directions and wraps at
+       every block
+     - data, counters
+     - S2, specification 2.6
+   * - ``random_traffic``
+     - random valid patterns, core resets, phase jumps and data
+     - data, counters
+     - interface 2, 4.1
+   * - ``saturate``
+     - a slip event at every block in every cycle, the last line
+       repeated for 70,000 more cycles
+     - data in every cycle, counters at 0xFFFF
+     - interface 3.3
+   * - ``control``
+     - register accesses and commands around the ``slips`` case
+       (section 2.1)
+     - register values, command outcomes, first input and first access
+       after each reset
+     - interface 3, 4.1, 4.2, R5, S3
+   * - ``control_traffic``
+     - ``slips`` twelve times and ``workload`` once, with a command
+       every 40 to 50 ``cfg_clk`` cycles
+     - data, the sum rule of section 2.1
+     - interface 3.3
+   * - ``resets``
+     - both resets at their minimum length in traffic, from random
+       states and in every cycle of a command transfer (section 2.2)
+     - data, counters, STATUS, SNAPSHOT registers, no hang
+     - interface 4, R5, R6
+
+2.1 Register port and commands
+------------------------------
+
+The ``control`` run plays ``slips`` whenever it needs known nonzero
+counts, and checks the following in order:
+
+* ID, STATUS, COMMAND, the unused addresses 0x03 to 0x0F and the
+  SNAPSHOT registers read their reset values, and writes to every one of
+  them change nothing.
+* A read request held high for twelve cycles is accepted six times.
+* SNAPSHOT alone copies the counts and leaves the counters, BUSY reads
+  high in the first access after the write, and COMMAND reads zero.
+* A COMMAND of zero, or with only unnamed bits set, leaves BUSY low.
+* CLEAR alone zeroes the counters and leaves the SNAPSHOT registers.
+  SNAPSHOT and CLEAR together return the counts and zero the counters.
+* A CLEAR written two cycles after a SNAPSHOT, while BUSY is high, is
+  ignored.
+* A SNAPSHOT written while ``rst_n`` is held low is accepted, STATUS
+  reads CORE_RESET and BUSY until the release, and the command is then
+  performed, which changes the SNAPSHOT registers from the counts to
+  zero.
+* After a minimum core reset, an input sampled at the third edge after
+  the edge that first samples ``rst_n`` high gives no output, and one
+  sampled at the fourth edge gives exactly one, 23 edges later.
+* A read request held over a minimum configuration reset is accepted at
+  the second edge after the edge that first samples ``cfg_rst_n`` high,
+  and not at the edge before. STATUS and the SNAPSHOT registers then
+  read zero, and the counters are unchanged.
+
+In ``control_traffic`` three commands in four are SNAPSHOT with CLEAR
+and the rest SNAPSHOT alone, and all sixteen SNAPSHOT registers are read
+after each. For every counter, the snapshots taken with CLEAR plus the
+counter at the end must equal the case's count, so no event may be lost
+or counted twice. A snapshot without CLEAR must not be below the
+previous one since the last CLEAR, nor above the next one taken with
+CLEAR. Commands start only after the case's own core reset has ended.
+
+2.2 Resets
+----------
+
+The ``resets`` run holds each reset for exactly its minimum length,
+16 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk`` cycles for
+``cfg_rst_n``. Its parts are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Part
+     - Stimulus
+     - Checks
+   * - a
+     - ``workload`` cut at a random line into ``reset_mid``, with ID and
+       STATUS read in turn, then a core reset without traffic with
+       STATUS read in every second cycle
+     - data and counts of both cases, ID on every read, CORE_RESET seen
+       during the reset, never before ``rst_n`` is sampled low and never
+       once the release has passed the core's four registers, two
+       ``cfg_clk`` stages and the read
+   * - b
+     - ``slips`` with a configuration reset while a SNAPSHOT is in
+       progress
+     - data unaffected, first access at the exact edge, STATUS and the
+       SNAPSHOT registers zero, the next command completes, the counts
+       of the case at the end
+   * - c
+     - ``workload`` cut into ``gaps`` while a SNAPSHOT and CLEAR is in
+       progress, with ``cfg_rst_n`` falling in the same time step
+     - BUSY and the SNAPSHOT registers zero after both resets, data and
+       counts of ``gaps``, so the command is lost
+   * - d
+     - six rounds of a random case with random reads and commands,
+       then a core reset, a configuration reset or both at a random line
+     - BUSY falls, the SNAPSHOT registers are zero after a configuration
+       reset, the next command completes, data and counts after a core
+       reset
+   * - e
+     - ``slips`` played before every trial, then SNAPSHOT and CLEAR
+       written, with the core reset started from 8 ``clk`` cycles before
+       to 44 after the accepting edge in steps of 2, and the
+       configuration reset first sampled from 2 edges before to 10
+       edges after it
+     - below
+
+In the core reset sweep, BUSY must fall, the SNAPSHOT registers must
+hold all sixteen counts from before the reset or all zeros from after
+it, and a following SNAPSHOT must read zero. Both outcomes occur across
+the sweep. In the configuration reset sweep, STATUS and the SNAPSHOT
+registers must read zero after the reset, and a following SNAPSHOT must
+complete. It must find the counters cleared when the write was accepted
+(the reset first sampled one edge before the accepting edge or later)
+and unchanged when the write was refused. A command keeps BUSY high for
+about eight ``cfg_clk`` cycles, so both sweeps cover the whole transfer.
+
+3. Figures
+==========
+
+The ``workload`` run prints the figures listed in the table below. The
+specification requires 64 symbols per cycle and a latency of 23 cycles
+on every lane.
+
+=================================  ==============================================================
+Figure                             Measurement
+=================================  ==============================================================
+``symbols_per_cycle``              64 times the cycles with ``fec_valid`` high, divided by the
+                                   cycles from the first to the last of them
+``latency_cycles``                 largest lane latency
+``lane_latency_spread``            largest minus smallest lane latency
+``cycles``                         ``clk`` cycles of the whole run
+=================================  ==============================================================
+
+Every value of ``fec_data`` is recorded during the case. The k-th input
+accepted after the case's core reset is paired with the k-th expected
+output. The latency of a lane is the smallest delay d, from 0 to 40
+cycles, at which the lane's value on ``fec_data`` d edges after each
+input was sampled equals its expected value, for every one of the 2,936
+inputs. Because ``fec_valid`` plays no part in this, a lane that is
+delayed on its own shows its own latency. The run fails unless every
+lane's latency is 23.
+
+4. Limits
+=========
+
+The following are not checked by this testbench:
+
+* Scan. ``scan_en`` and ``scan_in`` are held at zero in every run. The
+  scan chains are checked by the scan shift simulation.
+* Metastability. The simulation has no delays, so every synchronizer
+  resolves at once. The crossings are met at many alignments
+  (section 1.2), but not with a random resolution.
+* The holding registers after a configuration reset. They are visible
+  only through a new SNAPSHOT, which overwrites them first.
+* The data of the single input cycles placed after a core reset in the
+  ``control`` run, which no case gives. Only ``fec_valid`` and its edge
+  are checked there.
+* The exact cycle in which the core performs a command. The rule that
+  an event in that cycle is in the counter and not in the snapshot is
+  checked only through the sums and bounds of section 2.1.
+* Counter saturation outside the ``saturate`` run, because a counter
+  needs at least 65,535 cycles with events to reach it.
