@@ -31,7 +31,7 @@ Configuration clock            200 MHz, asynchronous to ``clk``
 Latency                        23 ``clk`` cycles on every lane
 Input                          8-bit I and Q per symbol, ``eq_valid``
 Output                         8-bit I and Q and 2 decision bits, ``fec_valid``
-Fourth-power input width       ``FOURTH_POWER_BITS`` = 6 (5 to 7 allowed)
+Fourth-power input width       ``FOURTH_POWER_BITS`` = 5 (5 to 7 allowed)
 Memories                       none
 =============================  ==========================================
 
@@ -78,7 +78,7 @@ upper B bits.
    Y4 = 2*a*b                        term, imaginary part
 
 Because ``|i + jq|^4`` is at most 2^(4B-2), both parts of a term fit
-exactly in TERM_BITS = 4B - 1 signed bits (23 bits for B = 6). A
+exactly in TERM_BITS = 4B - 1 signed bits (19 bits for B = 5). A
 symbol of an invalid cycle, or of a cycle that was not accepted because
 the core was in reset, has the term (0, 0).
 

@@ -8,7 +8,7 @@ package fafnir_pkg;
   // Sizing
   // ----------------------------------------------------------------
 
-  localparam int FOURTH_POWER_BITS = 6;
+  localparam int FOURTH_POWER_BITS = 5;
 
   localparam int LANES      = 4;
   localparam int TERM_BITS  = 4 * FOURTH_POWER_BITS - 1;
