@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# fafnir_tile.shift.sdc   Tile constraints, scan shift
+# ------------------------------------------------------------------
+
+set clock_period 10000
+
+# ------------------------------------------------------------------
+# Shift clock
+# ------------------------------------------------------------------
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Scan enable is held high for the whole of shift mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------
+
+# The timing views are written without the driver, because
+# write_timing_model would add its delay to every arc of the view.
+if {![info exists ::tile_abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set timed_inputs [get_ports {rst_n tile_last valid_in sym_in* north_in_* south_in_* down_quadrant* scan_en scan_in*}]
+set_input_delay  {*}$outside -max 2000 $timed_inputs
+set_input_delay  {*}$outside -min 0    $timed_inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]

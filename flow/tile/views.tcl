@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# views.tcl   Tile abstract and timing model, one corner
+# ------------------------------------------------------------------
+
+set out_dir $::env(TILE_BUILD)
+set views_dir $out_dir/views
+file mkdir $views_dir
+
+read_db $out_dir/placed.odb
+source flow/common/openroad.tcl
+source flow/common/design_setup.tcl
+
+# The constraints leave out the port driver here. With only this
+# corner loaded, the model keeps this corner's clock-to-output.
+set ::tile_abstract_view 1
+read_checked_sdc $::env(CLOCK_SDC)
+estimate_parasitics -placement
+
+write_timing_model -library_name fafnir_tile_[string tolower $corner] -cell_name fafnir_tile \
+    $views_dir/fafnir_tile_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/fafnir_tile.lef
+}

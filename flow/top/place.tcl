@@ -1,0 +1,216 @@
+# ------------------------------------------------------------------
+# place.tcl   Port buffers, placement and placed timing
+# ------------------------------------------------------------------
+source flow/top/views.tcl
+
+read_db $build/pdn.odb
+source flow/common/design_setup.tcl
+read_checked_sdc $::env(TOP_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# ------------------------------------------------------------------
+# Constrained endpoints
+# ------------------------------------------------------------------
+# The timer lists the reset synchronizers' first flops as unconstrained,
+# though the asynchronous bound from the reset pin times them. Only an
+# endpoint that no path reaches at all stops the flow.
+tee -quiet -variable listing {check_setup -verbose -unconstrained_endpoints}
+set loose {}
+foreach line [lrange [split $listing \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} { set endpoint [get_ports -quiet $name] }
+    if {$endpoint eq "" || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+        lappend loose $name
+    }
+}
+if {[llength $loose]} {
+    error "unconstrained endpoints: [join $loose {, }]"
+}
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Each equalizer and FEC buffer sits in the side strip on the row of its
+# pin, which is level with the tile pin that it serves. They stay fixed
+# through global placement, so the placer cannot pull them inwards.
+set core       [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set west_x     [expr {[$core xMin] + 10 * $site_width}]
+set east_x     [expr {[$core xMax] - 10 * $site_width}]
+
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+proc port_buffer {port} {
+    foreach iterm [[$port getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "port [$port getName] has no buffer"
+}
+
+set port_buffers {}
+set taken {}
+foreach port [$block getBTerms] {
+    if {![regexp {^(eq|fec)_} [$port getName] -> side]} continue
+    set box    [[lindex [$port getBPins] 0] getBBox]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y  [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+    set buffer [port_buffer $port]
+    set step   [expr {[[$buffer getMaster] getWidth] + $site_width}]
+    dict incr taken $side,$row_y
+    set slot   [dict get $taken $side,$row_y]
+
+    if {$side eq "eq"} {
+        set x [expr {$west_x + ($slot - 1) * $step}]
+    } else {
+        set x [expr {$east_x - $slot * $step + $site_width}]
+    }
+    $buffer setOrient [dict get $row_orient $row_y]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus FIRM
+    lappend port_buffers $buffer
+}
+puts "port buffers fixed in the side strips: [llength $port_buffers]"
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
+# Repair and legalize
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Supplies of new cells
+# ------------------------------------------------------------------
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName] [[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Placed timing at SS
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+set report $build/reports/place_timing.txt
+
+proc heading {file text} {
+    set handle [open $file a]
+    puts $handle "\n[string repeat = 72]\n$text\n[string repeat = 72]"
+    close $handle
+}
+
+proc tile_pins {inst pattern} {
+    return [get_pins -quiet "[$inst getName]/$pattern"]
+}
+
+proc worst {args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    if {![llength $paths]} { return "no path" }
+    return [format "%.1f ps" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+set tiles [column_tiles]
+set first [lindex $tiles 0]
+set last  [lindex $tiles end]
+set up    {}
+set down  {}
+foreach inst $tiles {
+    lappend up   {*}[tile_pins $inst up_*]
+    lappend down {*}[tile_pins $inst down_*]
+}
+
+set hops [dict create \
+    "wrap hop, tile 0 north_out to tile 15 south_in" [list -through [tile_pins $first north_out_*] -through [tile_pins $last south_in_*]] \
+    "straddle, tile 15 south_out to the top"        [list -through [tile_pins $last south_out_*]] \
+    "column up, tile up_* to the top"                [list -through $up] \
+    "column down, top to tile down_*"               [list -through $down]]
+
+file delete $report
+set handle [open $report w]
+puts $handle "Placed timing at SS"
+puts $handle ""
+puts $handle [format "%-50s %12s" "setup WNS" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]]
+puts $handle [format "%-50s %12s" "setup TNS" [format "%.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
+dict for {label arguments} $hops {
+    puts $handle [format "%-50s %12s" $label [worst {*}$arguments]]
+}
+close $handle
+
+heading $report "Worst paths"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+dict for {label arguments} $hops {
+    heading $report $label
+    report_checks -path_delay max {*}$arguments -fields {slew capacitance fanout} -digits 1 >> $report
+}
+heading $report "Design rules"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# ------------------------------------------------------------------
+# Checkpoint
+# ------------------------------------------------------------------
+write_db $build/placed.odb
+write_def $build/placed.def
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+set boxes $build/reports/placed_boxes.txt
+set handle [open $boxes w]
+proc box_line {handle kind box} {
+    puts $handle [format "%-6s %.3f %.3f %.3f %.3f" $kind \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+box_line $handle die [$block getDieArea]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind tile
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set kind tap
+    } elseif {$inst in $port_buffers} {
+        set kind buffer
+    } else {
+        set kind cell
+    }
+    box_line $handle $kind [$inst getBBox]
+}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+        box_line $handle pin [$pin getBBox]
+    }
+}
+close $handle
+
+file delete $build/reports/placed.png
+exec klayout -zz -r flow/top/picture.py -rd boxes=$boxes -rd out=$build/reports/placed.png -rd height=900 2>@1
+if {![file exists $build/reports/placed.png] || ![file size $build/reports/placed.png]} {
+    error "no layout picture"
+}
