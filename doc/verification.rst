@@ -123,7 +123,7 @@ register port is idle and ``cfg_rst_n`` is high while a data run plays.
      - R3
    * - ``extremes``
      - full-scale and zero windows, rounding ties, saturation,
-       arctangent corners
+       arctangent corners, CORDIC direction windows (section 2.3)
      - data, counters
      - R10
    * - ``phase_ramp``
@@ -184,7 +184,10 @@ counts, and checks the following in order:
   high in the first access after the write, and COMMAND reads zero.
 * A COMMAND of zero, or with only unnamed bits set, leaves BUSY low.
 * CLEAR alone zeroes the counters and leaves the SNAPSHOT registers.
-  SNAPSHOT and CLEAR together return the counts and zero the counters.
+  It is written after ``extremes`` has been played, so the counters
+  hold other counts than the SNAPSHOT registers, which must keep those
+  of ``slips``. SNAPSHOT and CLEAR together return the counts and zero
+  the counters.
 * A CLEAR written two cycles after a SNAPSHOT, while BUSY is high, is
   ignored.
 * A SNAPSHOT written while ``rst_n`` is held low is accepted, STATUS
@@ -262,7 +265,39 @@ registers must read zero after the reset, and a following SNAPSHOT must
 complete. It must find the counters cleared when the write was accepted
 (the reset first sampled one edge before the accepting edge or later)
 and unchanged when the write was refused. A command keeps BUSY high for
-about eight ``cfg_clk`` cycles, so both sweeps cover the whole transfer.
+at most seven ``cfg_clk`` cycles (two synchronizers in each direction,
+each crossed twice), so both sweeps cover the whole transfer.
+
+2.3 CORDIC direction windows
+----------------------------
+
+Each CORDIC iteration of the arctangent (specification, section 2.4)
+picks its x, y and z updates by the sign of y. A wrong pick in a late
+iteration moves the angle by less than one step of the 1,024 circle, so
+random data almost never shows it in phi. The generator therefore
+searches pairs of grid symbols for windows on which each pick decides
+phi. Two symbols alternating over all 64 lanes give every block the
+window 4 (T1 + T2), so every tile sees the same window. A target is one
+iteration n, one of x, y and z, and one sign of y, with the update
+taken the other way. A pair is kept when it changes phi for a target
+that no earlier pair has changed, and each kept pair is played as one
+pattern of ``extremes``.
+
+With ``FOURTH_POWER_BITS`` = 5 the search keeps 17 pairs, which cover
+48 of the 60 targets. The other twelve are listed in the table below.
+
+=================================  ==================================================
+Targets not covered                Reason
+=================================  ==================================================
+n = 0, y negative (x, y, z)        v is never negative, so y >= 0 in iteration 0
+n = 9, x and y                     the x and y results of the last iteration are
+                                   not used
+n = 1, x with y >= 0               y = v - u <= 0 after iteration 0, so y >= 0
+                                   only at y = 0, where x does not change
+n = 7 and 8, x                     the change of x is at most a few units and
+                                   reaches y only after a shift of 8 or 9, so no
+                                   pair of the search changes phi
+=================================  ==================================================
 
 3. Figures
 ==========
@@ -290,7 +325,34 @@ inputs. Because ``fec_valid`` plays no part in this, a lane that is
 delayed on its own shows its own latency. The run fails unless every
 lane's latency is 23.
 
-4. Limits
+4. Mutants and coverage
+=======================
+
+The sign-off command checks the testbench by mutants and by coverage
+on the RTL, once with the top's configuration and once with the tile's,
+where the tile is tested in place in the top's testbench. The results
+of the runs ``signoff run signoff/fafnir_cpr.toml --only mutants`` and
+``--only coverage``, and of the same runs with
+``signoff/fafnir_tile.toml``, are listed in the table below.
+
+=========  ===============  ===================  ==============  =================
+Level      Mutants, all     Mutants, control     Lines           Branches
+=========  ===============  ===================  ==============  =================
+Top        30 of 30         20 of 20             272 of 272      100 of 100
+Tile       30 of 30         20 of 20             156 of 156      53 of 53
+=========  ===============  ===================  ==============  =================
+
+Two mutants of the draw are caught only by directed tests. A CORDIC x update of iteration 6 stuck in one direction in
+tile 11 changes phi only on a few windows, and it is caught by the
+direction windows of ``extremes`` (section 2.3). A COMMAND bit register
+for SNAPSHOT that never loads keeps its power-up value. Stuck at zero
+it fails the SNAPSHOT alone check of ``control``. Stuck at one it
+copies the counters on every command, which only the CLEAR alone check
+with counters that differ from the last snapshot shows (section 2.1).
+No line or branch is left uncovered, and the configurations hold no
+coverage exclusion.
+
+5. Limits
 =========
 
 The following are not checked by this testbench:
@@ -310,3 +372,7 @@ The following are not checked by this testbench:
   checked only through the sums and bounds of section 2.1.
 * Counter saturation outside the ``saturate`` run, because a counter
   needs at least 65,535 cycles with events to reach it.
+* The direction of the CORDIC x update in iterations 7 and 8. No
+  direction window of ``extremes`` makes phi depend on it (section 2.3),
+  so a fault there is found only if the random data happens to reach
+  such a window.

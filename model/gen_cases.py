@@ -251,6 +251,86 @@ def balanced_windows(bits, rng):
     return chosen
 
 
+def cordic_phi(sum_re, sum_im, bits, flip=None):
+    """phi of a window, with one CORDIC update optionally turned the wrong way.
+
+    flip is (n, part): in iteration n, part x, y or z moves against the
+    sign of y. Also returns the sign of y (y >= 0) in each iteration.
+    """
+    width = 4 * bits + 2
+    negated_re, negated_im = -sum_re, -sum_im
+    swap = abs(negated_im) > abs(negated_re)
+    u, v = (abs(negated_im), abs(negated_re)) if swap else (abs(negated_re), abs(negated_im))
+    alpha = 0
+    signs = []
+    if u:
+        shift = width - u.bit_length()
+        x = (u << shift) >> (width - model.NORM_BITS)
+        y = (v << shift) >> (width - model.NORM_BITS)
+        z = 0
+        for n, angle in enumerate(model.ATAN_TABLE):
+            signs.append(y >= 0)
+            move = {part: 1 if y >= 0 else -1 for part in "xyz"}
+            if flip is not None and flip[0] == n:
+                move[flip[1]] = -move[flip[1]]
+            x, y, z = x + move["x"] * (y >> n), y - move["y"] * (x >> n), z + move["z"] * angle
+        alpha = z >> 4
+
+    folded = model.QUADRANT - alpha if swap else alpha
+    if negated_re >= 0:
+        angle = folded if negated_im >= 0 else -folded
+    else:
+        angle = 2 * model.QUADRANT - folded if negated_im >= 0 else 2 * model.QUADRANT + folded
+    return (angle % model.CIRCLE) >> 2, signs
+
+
+def cordic_windows(bits):
+    """Symbol pairs whose window phi depends on each CORDIC update direction.
+
+    A lane pattern of two alternating symbols gives every block the
+    window 4 * (T1 + T2). A target (n, part, sign of y) is one update of
+    iteration n taken the wrong way for one sign of y, and a pair is kept
+    when it changes phi for a target not yet covered. The x and y results
+    of the last iteration are not used, so they are no targets.
+    """
+    rng = random.Random(313)
+    half = 1 << (bits - 1)
+    terms = {}
+    for i in range(-half, half):
+        for q in range(-half, half):
+            terms.setdefault(model.fourth_power(i << (8 - bits), q << (8 - bits), bits), (i, q))
+    pool = sorted(terms)
+    if len(pool) > 300:
+        pool = sorted(rng.sample(pool, 300))
+
+    last = model.CORDIC_STEPS - 1
+    flips = [(n, part) for n in range(model.CORDIC_STEPS) for part in "xyz" if n < last or part == "z"]
+    covered = set()
+    chosen = []
+    seen = set()
+    for first in range(len(pool)):
+        for second in range(first, len(pool)):
+            sum_re = 4 * (pool[first][0] + pool[second][0])
+            sum_im = 4 * (pool[first][1] + pool[second][1])
+            if (sum_re, sum_im) in seen:
+                continue
+            seen.add((sum_re, sum_im))
+            phi, signs = cordic_phi(sum_re, sum_im, bits)
+            if not signs:
+                continue
+            new = set()
+            for n, part in flips:
+                target = (n, part, signs[n])
+                if target not in covered and cordic_phi(sum_re, sum_im, bits, (n, part))[0] != phi:
+                    new.add(target)
+            if new:
+                if phi != model.window_phi(sum_re, sum_im, bits):
+                    raise RuntimeError("cordic_phi differs from the model at (%d, %d)" % (sum_re, sum_im))
+                covered |= new
+                chosen.append((terms[pool[first]], terms[pool[second]]))
+    return chosen
+
+
 def case_extremes(bits):
     case = Case("extremes", "full-scale and zero windows, rounding ties, saturation, arctangent corners")
     rng = random.Random(303)
@@ -308,6 +388,11 @@ def case_extremes(bits):
 
     for _ in range(12):
         patterns.append(random_bytes(rng))
+
+    # Alternating pairs on which each CORDIC update direction decides phi
+    for first, second in cordic_windows(bits):
+        patterns.append(by_lane([(first[0] << shift, first[1] << shift),
+                                 (second[0] << shift, second[1] << shift)]))
 
     case.start()
     case.settle()

@@ -715,9 +715,10 @@ module fafnir_cpr_tb;
   endtask
 
   task automatic run_control();
-    int           slot   = load_case("slips");
-    counter_set_t counts = case_counts(slot);
-    counter_set_t zero   = zero_counts();
+    int           slot       = load_case("slips");
+    int           other_slot = load_case("extremes");
+    counter_set_t counts     = case_counts(slot);
+    counter_set_t zero       = zero_counts();
     int           acknowledges;
     int           busy_reads;
     logic         core_reset_seen;
@@ -788,6 +789,11 @@ module fafnir_cpr_tb;
     expect_read(ADDR_STATUS, 32'h0, "STATUS after a COMMAND with unnamed bits only");
 
     // CLEAR alone
+    // The counters are first moved away from the last snapshot, so that a
+    // CLEAR that also copied the counters would be seen.
+    if (case_counts(other_slot) == counts)
+      fail("extremes and slips have the same counts, so CLEAR alone is not checked");
+    play_case(other_slot);
     run_command(CLEAR, "CLEAR");
     expect_snapshots(counts, "SNAPSHOT registers after CLEAR alone");
     check_counters(zero, "counters after CLEAR");
