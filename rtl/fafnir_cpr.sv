@@ -70,24 +70,24 @@ module fafnir_cpr
   // Tile outputs
   // ----------------------------------------------------------------
 
-  logic [15:0][PAIR_BITS-1:0] north_out_re;
-  logic [15:0][PAIR_BITS-1:0] north_out_im;
-  logic [15:0][PAIR_BITS-1:0] south_out_re;
-  logic [15:0][PAIR_BITS-1:0] south_out_im;
-  logic [15:0][7:0]           south_out_phi;
-  logic [15:0][1:0]           south_out_sign;
-  logic [15:0][1:0]           up_delta;
-  logic [15:0]                up_slip;
-  logic [15:0][1:0]           down_quadrant;
+  logic [15:0][PAIR_BITS-1:0]          north_out_re;
+  logic [15:0][IM_PAIR_BITS-1:0]       north_out_im;
+  logic [15:0][PAIR_BITS-1:0]          south_out_re;
+  logic [15:0][IM_PAIR_BITS-1:0]       south_out_im;
+  logic [15:0][7:0]                    south_out_phi;
+  logic [15:0][1:0]                    south_out_sign;
+  logic [15:0][1:0]                    up_delta;
+  logic [15:0]                         up_slip;
+  logic [15:0][1:0]                    down_quadrant;
 
   // ----------------------------------------------------------------
   // Wrap from tile 15 to tile 0
   // ----------------------------------------------------------------
 
-  logic [PAIR_BITS-1:0] straddle_re;
-  logic [PAIR_BITS-1:0] straddle_im;
-  logic [7:0]           carried_phi;
-  logic [1:0]           last_sign;
+  logic [PAIR_BITS-1:0]    straddle_re;
+  logic [IM_PAIR_BITS-1:0] straddle_im;
+  logic [7:0]              carried_phi;
+  logic [1:0]              last_sign;
 
   // The straddle terms load every cycle and take no reset. Tile 15 sends
   // zero for an invalid cycle, and a held value would stand in for it.
@@ -118,12 +118,12 @@ module fafnir_cpr
 
   // Tile 15 takes tile 0's north terms across the column with no register,
   // because they belong to the next cycle and enter its register B.
-  logic [15:0][PAIR_BITS-1:0] north_in_re;
-  logic [15:0][PAIR_BITS-1:0] north_in_im;
-  logic [15:0][7:0]           north_in_phi;
-  logic [15:0][1:0]           north_in_sign;
-  logic [15:0][PAIR_BITS-1:0] south_in_re;
-  logic [15:0][PAIR_BITS-1:0] south_in_im;
+  logic [15:0][PAIR_BITS-1:0]          north_in_re;
+  logic [15:0][IM_PAIR_BITS-1:0]       north_in_im;
+  logic [15:0][7:0]                    north_in_phi;
+  logic [15:0][1:0]                    north_in_sign;
+  logic [15:0][PAIR_BITS-1:0]          south_in_re;
+  logic [15:0][IM_PAIR_BITS-1:0]       south_in_im;
 
   assign north_in_re   = {south_out_re[14:0], straddle_re};
   assign north_in_im   = {south_out_im[14:0], straddle_im};
@@ -196,12 +196,12 @@ module fafnir_cpr
   // Quadrant track and slip counters, stages 18 and 19
   // ----------------------------------------------------------------
 
-  logic [15:0]       increment;
+  logic [15:0]                         increment;
   logic              command_request;
   logic              command_snapshot;
   logic              command_clear;
   logic              command_acknowledge;
-  logic [15:0][15:0] hold_count;
+  logic [15:0][15:0]                   hold_count;
 
   fafnir_quadrant_track u_quadrant_track (
     .clk           (clk),

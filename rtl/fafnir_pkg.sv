@@ -16,6 +16,11 @@ package fafnir_pkg;
   localparam int BLOCK_BITS = 4 * FOURTH_POWER_BITS + 1;
   localparam int SUM_BITS   = 4 * FOURTH_POWER_BITS + 2;
 
+  // Every imaginary term is a multiple of 24, so the imaginary boundary
+  // sums cross the tile edges without their three low bits, which are zero.
+  localparam int IM_ZERO_BITS = 3;
+  localparam int IM_PAIR_BITS = PAIR_BITS - IM_ZERO_BITS;
+
   // ----------------------------------------------------------------
   // Arctangent
   // ----------------------------------------------------------------

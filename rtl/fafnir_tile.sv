@@ -5,30 +5,30 @@
 module fafnir_tile
   import fafnir_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 tile_last,
-  input  logic                 valid_in,
-  input  logic [63:0]          sym_in,
-  output logic [71:0]          sym_out,
-  input  logic [PAIR_BITS-1:0] north_in_re,
-  input  logic [PAIR_BITS-1:0] north_in_im,
-  input  logic [7:0]           north_in_phi,
-  input  logic [1:0]           north_in_sign,
-  output logic [PAIR_BITS-1:0] north_out_re,
-  output logic [PAIR_BITS-1:0] north_out_im,
-  input  logic [PAIR_BITS-1:0] south_in_re,
-  input  logic [PAIR_BITS-1:0] south_in_im,
-  output logic [PAIR_BITS-1:0] south_out_re,
-  output logic [PAIR_BITS-1:0] south_out_im,
-  output logic [7:0]           south_out_phi,
-  output logic [1:0]           south_out_sign,
-  output logic [1:0]           up_delta,
-  output logic                 up_slip,
-  input  logic [1:0]           down_quadrant,
-  input  logic                 scan_en,
-  input  logic [3:0]           scan_in,
-  output logic [3:0]           scan_out
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      tile_last,
+  input  logic                      valid_in,
+  input  logic [63:0]               sym_in,
+  output logic [71:0]               sym_out,
+  input  logic [PAIR_BITS-1:0]      north_in_re,
+  input  logic [IM_PAIR_BITS-1:0]   north_in_im,
+  input  logic [7:0]                north_in_phi,
+  input  logic [1:0]                north_in_sign,
+  output logic [PAIR_BITS-1:0]      north_out_re,
+  output logic [IM_PAIR_BITS-1:0]   north_out_im,
+  input  logic [PAIR_BITS-1:0]      south_in_re,
+  input  logic [IM_PAIR_BITS-1:0]   south_in_im,
+  output logic [PAIR_BITS-1:0]      south_out_re,
+  output logic [IM_PAIR_BITS-1:0]   south_out_im,
+  output logic [7:0]                south_out_phi,
+  output logic [1:0]                south_out_sign,
+  output logic [1:0]                up_delta,
+  output logic                      up_slip,
+  input  logic [1:0]                down_quadrant,
+  input  logic                      scan_en,
+  input  logic [3:0]                scan_in,
+  output logic [3:0]                scan_out
 );
 
   // ----------------------------------------------------------------
@@ -131,9 +131,16 @@ module fafnir_tile
   // cycle in the neighbor's window.
   always_ff @(posedge clk) begin
     north_out_re <= valid[3] ? first_re : '0;
-    north_out_im <= valid[3] ? first_im : '0;
+    north_out_im <= valid[3] ? first_im[PAIR_BITS-1:IM_ZERO_BITS] : '0;
     south_out_re <= valid[3] ? last_re  : '0;
-    south_out_im <= valid[3] ? last_im  : '0;
+    south_out_im <= valid[3] ? last_im[PAIR_BITS-1:IM_ZERO_BITS]  : '0;
+  end
+
+  // Dropped imaginary bits
+  always_ff @(posedge clk) begin
+    if (valid[3]) begin
+      assert (first_im[IM_ZERO_BITS-1:0] == '0 && last_im[IM_ZERO_BITS-1:0] == '0);
+    end
   end
 
   // ----------------------------------------------------------------
@@ -142,10 +149,10 @@ module fafnir_tile
 
   // The own sum is taken from the boundary registers, so that every
   // stage from 4 to 7 holds a single two-input adder.
-  logic signed [PAIR_BITS-1:0]  north_a_re;
-  logic signed [PAIR_BITS-1:0]  north_a_im;
-  logic signed [PAIR_BITS-1:0]  south_a_re;
-  logic signed [PAIR_BITS-1:0]  south_a_im;
+  logic signed [PAIR_BITS-1:0]    north_a_re;
+  logic signed [IM_PAIR_BITS-1:0] north_a_im;
+  logic signed [PAIR_BITS-1:0]    south_a_re;
+  logic signed [IM_PAIR_BITS-1:0] south_a_im;
   logic signed [BLOCK_BITS-1:0] own_re;
   logic signed [BLOCK_BITS-1:0] own_im;
 
@@ -155,7 +162,7 @@ module fafnir_tile
     south_a_re <= south_in_re;
     south_a_im <= south_in_im;
     own_re     <= BLOCK_BITS'(signed'(north_out_re)) + BLOCK_BITS'(signed'(south_out_re));
-    own_im     <= BLOCK_BITS'(signed'(north_out_im)) + BLOCK_BITS'(signed'(south_out_im));
+    own_im     <= BLOCK_BITS'(signed'({north_out_im, IM_ZERO_BITS'(0)})) + BLOCK_BITS'(signed'({south_out_im, IM_ZERO_BITS'(0)}));
   end
 
   // ----------------------------------------------------------------
@@ -164,14 +171,14 @@ module fafnir_tile
 
   logic signed [SUM_BITS-1:0]  partial_re;
   logic signed [SUM_BITS-1:0]  partial_im;
-  logic signed [PAIR_BITS-1:0] south_b_re;
-  logic signed [PAIR_BITS-1:0] south_b_im;
+  logic signed [PAIR_BITS-1:0]    south_b_re;
+  logic signed [IM_PAIR_BITS-1:0] south_b_im;
 
   // Tile 15 takes block 0 of the next cycle, which arrives one cycle
   // later than any other neighbor, straight into register B.
   always_ff @(posedge stage_clk[6]) begin
     partial_re <= SUM_BITS'(north_a_re) + SUM_BITS'(own_re);
-    partial_im <= SUM_BITS'(north_a_im) + SUM_BITS'(own_im);
+    partial_im <= SUM_BITS'(signed'({north_a_im, IM_ZERO_BITS'(0)})) + SUM_BITS'(own_im);
     south_b_re <= tile_last ? south_in_re : south_a_re;
     south_b_im <= tile_last ? south_in_im : south_a_im;
   end
@@ -185,7 +192,7 @@ module fafnir_tile
 
   always_ff @(posedge stage_clk[7]) begin
     window_re <= partial_re + SUM_BITS'(south_b_re);
-    window_im <= partial_im + SUM_BITS'(south_b_im);
+    window_im <= partial_im + SUM_BITS'(signed'({south_b_im, IM_ZERO_BITS'(0)}));
   end
 
   // ----------------------------------------------------------------
