@@ -47,7 +47,7 @@ include flow/top.mk
 # ------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # ------------------------------------------------------------------
-early: tile-place top-synth
+early: tile-place tile-views top-synth
 	$(SIGNOFF) run signoff/fafnir_tile.toml --early build/fafnir_tile/placed.odb
 	$(SIGNOFF) run signoff/fafnir_cpr.toml --early build/fafnir_cpr/synth.v
 

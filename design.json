@@ -70,7 +70,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fafnir_model.py",
-  "macros": [],
+  "macros": ["fafnir_tile"],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

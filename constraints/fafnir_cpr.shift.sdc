@@ -18,8 +18,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------
-# Shift holds the enable high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its edges into the scan flops and clock
+# gates are timed at the shift period along with the shift paths.
 
 # ------------------------------------------------------------------
 # Derates, drivers and loads

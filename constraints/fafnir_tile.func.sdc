@@ -71,3 +71,7 @@ set_input_delay  {*}$outside -min 0   [get_ports valid_in]
 # Scan enable, fanned out to every flop
 set_input_delay  {*}$outside -max 400 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+
+# scan_en is held low in functional operation. Its edges are timed in
+# the shift mode, where it is left free.
+set_case_analysis 0 [get_ports scan_en]

@@ -18,8 +18,8 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# Scan enable is held high for the whole of shift mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its edges into the scan flops and clock
+# gates are timed at the shift period along with the shift paths.
 
 # ------------------------------------------------------------------
 # Port drivers and loads

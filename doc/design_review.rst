@@ -109,8 +109,10 @@ testbench (Fafnir-CPR verification, section 2).
        3,000 scan flops and the barred smallest cells give about
        3,500 um2 of cells.
      - The tile and column sizes are derived from the first synthesis.
-     - First synthesis cell area and the floorplan derived from it
-       (Fafnir-CPR implementation, section 1).
+     - First synthesis cell area (run ``tile-w6-s1``, 4,387 um2 at
+       width 6), the width trials and the floorplan derived at width 5
+       (run ``tile-w5-p5``, 184.4 x 37.8 um at 58.0%), in the
+       implementation datasheet, sections 1 and 2.
    * - R10
      - low
      - Eight (-128, -128) symbols in one window give a sum whose negation

@@ -25,7 +25,8 @@ tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/pdn.odb
 tile-pdn:       $(TILE_BUILD)/pdn.odb
 tile-place:     $(TILE_BUILD)/placed.odb
-tile-views:     $(TILE_BUILD)/views/fafnir_tile.lef $(TILE_BUILD)/views/fafnir_tile_SS.lib $(TILE_BUILD)/views/fafnir_tile_FF.lib
+tile-views:     $(TILE_BUILD)/views/fafnir_tile.lef $(TILE_BUILD)/views/fafnir_tile_SS.lib \
+                $(TILE_BUILD)/views/fafnir_tile_TT.lib $(TILE_BUILD)/views/fafnir_tile_FF.lib
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -87,6 +88,9 @@ $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/stamps/place.sha256
 
 $(TILE_BUILD)/views/fafnir_tile.lef $(TILE_BUILD)/views/fafnir_tile_SS.lib &: $(TILE_BUILD)/stamps/views.sha256
 	$(call tile_run,views_ss,$(TILE_OPENROAD) flow/tile/views.tcl,CORNER=SS)
+
+$(TILE_BUILD)/views/fafnir_tile_TT.lib: $(TILE_BUILD)/stamps/views.sha256
+	$(call tile_run,views_tt,$(TILE_OPENROAD) flow/tile/views.tcl,CORNER=TT)
 
 $(TILE_BUILD)/views/fafnir_tile_FF.lib: $(TILE_BUILD)/stamps/views.sha256
 	$(call tile_run,views_ff,$(TILE_OPENROAD) flow/tile/views.tcl,CORNER=FF)

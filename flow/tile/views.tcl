@@ -14,6 +14,16 @@ source flow/common/design_setup.tcl
 # corner loaded, the model keeps this corner's clock-to-output.
 set ::tile_abstract_view 1
 read_checked_sdc $::env(CLOCK_SDC)
+
+# The model's arcs are taken against the clock tree path to each
+# register. The placed tile has no tree yet, and its unbuffered gated
+# clock nets would give about 1.2 ns, so a tree is built in this session
+# only and not saved.
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -sink_clustering_enable
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_timing_model -library_name fafnir_tile_[string tolower $corner] -cell_name fafnir_tile \

@@ -8,6 +8,11 @@ source flow/common/design_setup.tcl
 read_checked_sdc $::env(TOP_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Most of the top's wire is in the column buses, which run on M6 and
+# M7, so signal wires are estimated with M6. Its capacitance per um is
+# close to the platform's average, so short nets lose little.
+set_wire_rc -signal -layer M6
+
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -36,6 +41,11 @@ if {[llength $loose]} {
 # Port buffers
 # ------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Synthesis leaves one tie cell of each kind for the whole netlist, so
+# each load gets its own next to it.
+repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # Each equalizer and FEC buffer sits in the side strip on the row of its
 # pin, which is level with the tile pin that it serves. They stay fixed
@@ -85,19 +95,81 @@ foreach port [$block getBTerms] {
 puts "port buffers fixed in the side strips: [llength $port_buffers]"
 
 # ------------------------------------------------------------------
+# Quadrant track registers
+# ------------------------------------------------------------------
+# The deltas are received and the quadrants sent from the top strip, so
+# the prefix sum between them stays in the strip and the column wires
+# fall on the up and down hops, which each have a cycle. Without this
+# the placer pulls both register sets toward their tiles and spreads
+# the prefix logic down the column. They are held through global
+# placement, like the port buffers.
+set track_patterns {
+    u_quadrant_track.*
+    down_quadrant*
+}
+set track_registers {}
+foreach inst [$block getInsts] {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    foreach pattern $track_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            lappend track_registers $inst
+            break
+        }
+    }
+}
+# 32 delta, 16 slip, 32 quadrant, 2 carry and the start flag at least
+if {[llength $track_registers] < 83} {
+    error "found [llength $track_registers] quadrant track registers, fewer than 83"
+}
+
+# Rows from the third above tile 0, starting under the up_delta pins
+set tile_top   [[[lindex [column_tiles] 0] getBBox] yMax]
+set tile_west  [[[lindex [column_tiles] 0] getBBox] xMin]
+set tile_span  [expr {[[[lindex [column_tiles] 0] getBBox] xMax] - $tile_west}]
+set track_x0   [expr {$tile_west + int(0.60 * $tile_span) / $site_width * $site_width}]
+set track_x1   [expr {$tile_west + int(0.85 * $tile_span) / $site_width * $site_width}]
+set track_y    [expr {$tile_top + 3 * $row_height}]
+set x $track_x0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $track_registers] {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $track_x1} {
+        set x $track_x0
+        set track_y [expr {$track_y + $row_height}]
+    }
+    $inst setOrient [dict get $row_orient $track_y]
+    $inst setLocation $x $track_y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + $site_width}]
+}
+puts "quadrant track registers fixed in the top strip: [llength $track_registers]"
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
-foreach buffer $port_buffers {
-    $buffer setPlacementStatus PLACED
+foreach inst [concat $port_buffers $track_registers] {
+    $inst setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------
 # Repair and legalize
 # ------------------------------------------------------------------
 estimate_parasitics -placement
+
+# The tile's timing model gives its input pins no slew limit, so the
+# kit's limit is set on the whole design. Otherwise the column wires
+# into the tiles are left without repeaters.
+set_max_transition 320 [current_design]
+
+# scan_en is a constant of the functional mode, which repair skips. It
+# is freed for the repair alone, so its column net gets repeaters.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# The column wires need repeaters sized for the cycle, not only for slew.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,404 @@
+==========================================
+Fafnir-CPR implementation
+==========================================
+
+1. Tile
+=======
+
+The tile ``fafnir_tile`` is hardened once and placed sixteen times in
+one column, every copy in orientation R0. It is synthesized flat, with
+its registers renamed after the RTL registers, and mapped to the ASAP7
+cells at the slow corner (SS, 0.63 V, 100 C). The flow runs one
+script for each stage, and each stage reads the checkpoint of the
+stage before it. The stages are listed in the table below, with their
+run times on 8 threads in run ``tile-w5-p4``.
+
+==================  ===================================================  ==========
+Stage               Work                                                 Run time
+==================  ===================================================  ==========
+synthesis           Yosys, flat, all three flavours, no full adders      45 s
+floorplan           scan swap, die from the cell area, taps, pins        7 s
+power grid          M1 and M2 rails, M5 straps as supply pins            7 s
+global placement    timing driven                                        67 s
+placement           scan stitching, enable tree, repair, legalization    18 s
+views               abstract LEF, Liberty at SS and FF                   15 s each
+==================  ===================================================  ==========
+
+A stage reruns only when the content of one of its inputs changes. The
+make targets are ``tile-synth``, ``tile-floorplan``, ``tile-place``,
+``tile-views`` and ``tile-ci``.
+
+1.1 Synthesis results
+---------------------
+
+The first synthesis at full size, with ``FOURTH_POWER_BITS`` = 6,
+gave 36,171 cells. Trial synthesis at widths 5 and 7 gave 29,400 and
+52,350 cells, and width 5 was chosen as nearest to 27,000 cells a tile
+(run record "Width trials of the fourth-power input"). The synthesis
+at width 5 with the narrowed imaginary boundary ports (run
+``tile-w5-p4``) gave the figures in the table below. Flops map to
+DFFHQN, which has a scan twin, and the clock gates are the ICGx1 cells
+of the RTL wrapper.
+
+=========  ======  =========  =======
+Group      Cells   Area um2   Share
+=========  ======  =========  =======
+total      29816   3663.8     100.0%
+flops      3029    883.3      10.2%
+LVT        3638    954.0      12.2%
+RVT        18796   1867.1     63.0%
+SLVT       7382    842.7      24.8%
+=========  ======  =========  =======
+
+The carry chains use the Kogge-Stone map in place of the kit's full
+and half adder cells, because the FAx1 and HAxp5 chains limit the clock
+at this size. The flavour shares are those of the first closure and
+change in the leakage recovery.
+
+2. Tile floorplan
+=================
+
+2.1 Size
+--------
+
+The core is sized so that the cells after the scan swap, with the taps,
+fill 58% of it at the start of placement. Each of the 3,029 flops grows
+from 0.292 um2 to 0.365 um2 in the swap. The derivation for run
+``tile-w5-p4`` is given in the table below.
+
+=====================================  ==============
+Quantity                               Value
+=====================================  ==============
+cell area after the scan swap          3884.7 um2
+taps and end caps (755)                about 22 um2
+core area at 58%                       about 6,735 um2
+rows (even, 0.27 um)                   136
+core height                            36.720 um
+core width (whole sites of 0.054 um)   183.330 um
+aspect                                 4.99
+core margin on every side              0.540 um
+die                                    184.410 x 37.800 um
+=====================================  ==============
+
+The taps stand 25 um apart in alternate rows, with a tap cell at each
+row end. The utilization at placement, after repair, the scan enable
+tree and the scan port buffers, is 58.0%.
+
+The column of sixteen tiles with 8.1 um channels and a 20 um top strip
+is 751 um tall, against the 700 um of the plan. The wrap from tile 0
+to tile 15 is about 700 um of column.
+
+2.2 Placement order
+-------------------
+
+The pins alone keep the logic in data-flow order from west to east, so
+no placement region is used. The mean x of the registers of each group
+after placement at width 6 (run ``tile-w6-p1``, core 200.4 um wide) is
+shown in the table below. It was not measured again at width 5.
+
+=========================  ===========
+Register group             Mean x um
+=========================  ===========
+fourth power               49.6
+boundary registers         53 to 69
+arctangent                 115.6
+unwrap                     128.2
+coefficients               167.0
+derotators                 175.7
+decoder                    197.5
+output register            199.0
+=========================  ===========
+
+2.3 Power grid
+--------------
+
+The grid has M1 and M2 rails of 0.018 um on every row boundary, joined
+to each other and to M5 straps. The straps are 0.12 um wide, in
+VSS and VDD pairs 0.072 um apart, at a pitch of 10.8 um from an offset
+of 2.7 um. The straps are the supply pins of the tile, and the top
+drops M6 onto them. Nothing of the tile is above M5.
+
+The tile's share of the static drop is 0.3% of 0.7 V, or 2.1 mV. At
+1.4 W/mm2 the tile draws about 16 mA, or 0.54 uA per um of rail. With
+M1 and M2 in parallel (about 28 ohm/um) and straps of one net 10.8 um
+apart, the rail drop midway between straps is i r p^2 / 8 = 0.22 mV,
+which leaves most of the share to the vias and the straps.
+
+3. Tile pins
+============
+
+North and south pins are on M5, 0.024 by 0.216 um, in slots every
+fourth M5 track (0.192 um) that keep 0.12 um clear of the straps. West
+and east pins are on M4, spread evenly over the core height. The plan
+is given in the table below. Positions are shares of the core width,
+west to east, and each group takes the free slots nearest its target.
+
+====================================================  ======  =========  ====================
+Ports                                                 Edge    Target     Order
+====================================================  ======  =========  ====================
+``clk``                                               north   0.50       middle of the edge
+``scan_in[j]``                                        north   (j+0.5)/4  one per chain slice
+``valid_in``                                          north   0.03       .
+``north_out_re/im``, ``north_in_re/im``               north   0.25       bit 0 west
+``tile_last``                                         north   0.33       .
+``rst_n``                                             north   0.47       .
+``scan_en``                                           north   0.53       .
+``north_in_phi``                                      north   0.62       bit 0 west
+``up_delta``, ``up_slip``                             north   0.68       .
+``down_quadrant``                                     north   0.80       .
+``north_in_sign``                                     north   0.88       .
+``sym_in``                                            west    .          bit 0 north
+``sym_out``                                           east    .          bit 0 north
+====================================================  ======  =========  ====================
+
+Every south pin has exactly the x of the north pin that it faces, so
+that the pins of adjacent tiles meet straight across the channel. The
+pairs are listed in the table below.
+
+===================  ===================
+South pin            North partner
+===================  ===================
+``south_in_re[i]``   ``north_out_re[i]``
+``south_in_im[i]``   ``north_out_im[i]``
+``south_out_re[i]``  ``north_in_re[i]``
+``south_out_im[i]``  ``north_in_im[i]``
+``south_out_phi``    ``north_in_phi``
+``south_out_sign``   ``north_in_sign``
+``scan_out[j]``      ``scan_in[j]``
+===================  ===================
+
+4. Tile port budgets
+====================
+
+4.1 Budgets
+-----------
+
+Every tile port except ``tile_last`` is registered on both sides, and
+every budget counts from the mean clock arrival at the tile registers.
+The functional-mode budgets are given in the table below. The tile
+keeps 888 - 25 - budget for its own part of each path.
+
+==============================================================  ===  =========  =======  ========
+Ports                                                           Dir  Max ps     Min ps   Tile ps
+==============================================================  ===  =========  =======  ========
+``sym_in``                                                      in   400        0        463
+``sym_out``                                                     out  440        0        423
+``north_in_re/im/phi/sign``, ``tile_last``                      in   200        0        663
+``south_in_re/im``, ``down_quadrant``, ``rst_n``                in   720        0        143
+``north_out_re/im``, ``south_out_re/im/phi/sign``, ``up_*``     out  720        0        143
+``valid_in``                                                    in   600        0        263
+``scan_en``                                                     in   400        0        463
+``scan_in``                                                     in   450        0        413
+``scan_out``                                                    out  450        0        413
+==============================================================  ===  =========  =======  ========
+
+In the scan shift mode every port has 2,000 ps of a 10,000 ps period.
+``scan_en`` is held at 0 by case analysis in the functional mode and
+left free in the shift mode, so its edges into the scan flops and the
+clock gates are timed at the shift period. In both modes the port
+drivers are BUFx4_ASAP7_75t_R and the loads 4 fF, as at the top.
+
+4.2 Derivation
+--------------
+
+The equalizer data reaches the top port 355 ps after the clock. The
+port buffer beside the tile (about 30 ps at SS) and the wire from the
+buffer strip to the tile pin (about 15 ps) bring it to 400 ps at the
+tile. On the east side, the 400 ps of the FEC decoder plus the port
+buffer and wire give 440 ps.
+
+The column ports leave most of the cycle to the column wire. The tile
+keeps 143 ps, which covers the clock-to-output of SDFHx1 (77 ps at SS),
+the inverter behind its QN and a port buffer, 133 ps at placement. The
+wrap path from the boundary register of tile 0 to register B of tile 15
+then has 888 - 25 - 2 x 143 = 577 ps for about 800 um of column. Tile
+15 sends its terms, phase and signs up the same column, so all of
+``south_out`` takes the column budget, and so does ``north_out``, which
+starts the wrap in tile 0.
+
+A neighbor input comes from a ``south_out`` of the tile above (143 ps
+in that tile), across a channel of at most 10 um (under 5 ps), with up
+to 30 ps of clock spread between the tiles, which gives 178 ps and a
+budget of 200 ps. The hop then needs 143 + 5 + 30 + 663 = 841 ps of
+the 863 ps available.
+
+The scan chain joins split the cycle evenly. The two halves of 450 ps
+cover 863 ps plus a channel and the clock spread between tiles.
+
+``valid_in`` enables the stage 1 clock gate directly. The gate sits
+ahead of its registers in the clock tree and its enable setup is about
+90 ps at SS, so the tile keeps 263 ps there. The ``scan_en`` budget of
+400 ps stands for the functional mode, where the port is constant, and
+leaves 463 ps for its buffer tree (section 5.2). ``rst_n`` feeds a
+single register near its pin and takes the column budget.
+
+``tile_last`` is a strap that the top ties to 1 in tile 15 and to 0
+elsewhere, with a tie cell in the channel beside the pin. It selects
+register B for all 44 bits of the south terms. With the column budget
+its buffer tree missed by 5.6 ps (run record "Tile placement and the
+tile_last strap"), so it takes the neighbor budget of 200 ps, which a
+tie cell next to the pin meets with a wide margin.
+
+4.3 Exceptions
+--------------
+
+The tile constraints hold no timing exception. Case analysis sets
+``scan_en`` to 0 in the functional mode.
+
+5. Tile scan
+============
+
+5.1 Chains
+----------
+
+After synthesis every DFFHQN flop is replaced by the SDFH flop of the
+same drive and flavour, with ``scan_en`` on SE. SDFH has only QN, so
+every chain inverts at every flop. After global placement the flops are
+split by x into four slices of equal count, and chain j takes slice j.
+Inside a slice the chain runs in horizontal bands from the north edge to
+the south edge, turning at the slice edges, with the band count chosen
+so that the runs along a band are about as long as the steps between
+bands. Each chain enters at ``scan_in[j]`` and its last flop drives
+``scan_out[j]`` through a BUFx2 placed next to it, which replaces the
+low tie of the RTL. The chains hold 757, 757, 757 and 758 flops (run ``tile-w5-p4``).
+
+5.2 Scan enable tree
+--------------------
+
+The placer's repair would buffer ``scan_en`` as one chain of 128
+buffers across the tile, which missed the functional budget by 576 ps.
+The net is therefore left alone in global placement, and after
+stitching it gets a tree by location: 78 BUFx4f leaves of about 40
+enable pins in two rows of bins, 8 BUFx8 trunks over runs of leaves and
+one BUFx12f root (run ``tile-w5-p4``). The tree is timed in the shift
+mode, since ``scan_en`` is constant in the functional mode.
+
+6. Tile results at placement
+============================
+
+Timing at placement is taken at SS with estimated parasitics, ideal
+clocks, 5% derates early and late, 25 ps of setup uncertainty, the scan
+flops and the clock gates. The results of run ``tile-w5-p5`` are given
+in the table below.
+
+===============================  ==============
+Figure                           Value
+===============================  ==============
+setup WNS                        0.0 ps
+setup TNS                        0.0 ps
+worst setup slack                +9.1 ps
+worst hold slack (ideal clock)   -9.3 ps
+cells placed, taps aside         29,755
+taps and end caps                755
+utilization                      58.0%
+===============================  ==============
+
+The worst setup paths are the column outputs, from a boundary register
+through its inverter and port buffer. Hold is repaired after the clock
+tree is built.
+
+The timing views for the top are written from the placed tile. A clock
+tree is built in the view session only, because the model's arcs are
+taken against the clock tree path, and the unbuffered gated clock nets
+of the placed tile would give about 1.2 ns. The model's clock tree path
+is then 160 to 225 ps at SS.
+
+7. Tile checks in CI
+====================
+
+``tile-ci`` places the tile and holds it to the figures in the table
+below, and fails on any miss, a missing file or report, a crash or a
+time-out.
+
+=====================================  ==========================================
+Figure                                 Target
+=====================================  ==========================================
+SDC names (both modes)                 every name matches an object
+``check_setup``                        no finding (functional mode)
+core height                            an even number of rows
+aspect                                 5.0 +/- 0.5
+utilization                            58% +/- 4 points
+placement                              ``check_placement`` clean
+supply pins                            every one on a net of its kind
+power grid                             ``check_power_grid`` clean on VDD and VSS
+layers                                 no shape, pin or routing setting above M5
+pin sides                              as in section 3
+lane order                             ``sym_in`` and ``sym_out`` bit 0 north
+``clk``                                within 1 um of the north middle
+south pins                             at the x of their north partner
+scan chains                            4, each from ``scan_in[j]`` to ``scan_out[j]``
+chain lengths                          within one flop
+flops                                  every flop a scan flop on a chain
+=====================================  ==========================================
+
+In the shift mode only the SDC names are checked. OpenSTA passes no
+rising edge through an ICG cell whose SE is held at 1, so the registers
+behind the clock gates are untimed in the flow's shift analysis. They
+are timed at sign-off.
+
+8. Top floorplan
+================
+
+The top floorplan is built from the tile's abstract. Every tile starts
+on a row of the top, so the channel is the least whole number of rows
+that reaches 8 um. The sizes of run ``top-p9`` are given in the table
+below.
+
+=====================================  ==============
+Quantity                               Value
+=====================================  ==============
+tile                                   184.410 x 37.800 um
+tile pitch (170 rows)                  45.900 um
+channel                                8.100 um
+top strip                              19.980 um
+port buffer strip on each side         4.320 um
+die                                    197.370 x 751.140 um
+die area                               0.148 mm2
+=====================================  ==============
+
+Tile 0 is at the north, under the top strip, and tile 15 at the south.
+All tiles are placed R0 in one column, centred in x. Each equalizer and
+FEC pin is level with the tile pin that it feeds or is fed by, on M4,
+so the lanes run north to south on both edges. The clock pin is at the
+middle of the north edge, with the core reset and scan pins west of it
+and the control port east of it.
+
+9. Top placement
+================
+
+Every top port gets a BUFx2 buffer. The 2,178 buffers of the
+equalizer and FEC lanes are fixed in the side strips, on the row of
+their pins, through global placement. The received deltas and slip
+flags, the carried quadrant and the quadrant registers are fixed in the
+top strip under the ``up_delta`` pins in the same way, so the prefix
+sum stays between them and the column wires fall on the up and down
+hops. Each tie load gets a tie cell of its own. Repair runs with the
+kit's slew limit of 320 ps set on the whole design, because the tile's
+model gives its input pins none, and ``scan_en`` is freed of its case
+analysis for the repair alone, because repair skips a constant net.
+Signal wires are estimated with M6, on which the column buses run.
+
+The results of run ``top-p9`` at SS with ideal clocks are given in the
+table below (run record "Top placement").
+
+========================================  ==============
+Figure                                    Value
+========================================  ==============
+setup WNS                                 -7.5 ps
+setup TNS                                 -7.5 ps
+wrap hop, tile 0 to tile 15               +237.8 ps
+straddle, tile 15 to the top strip        +79.8 ps
+column up, tiles to the top strip         +87.5 ps
+column down, top strip to the tiles       +161.4 ps
+cells beside the tiles, taps aside        7,627
+slew violations                           6, at most 62 ps over
+========================================  ==============
+
+The one failing path is ``scan_out[2]`` in the functional mode, where
+the port carries nothing. ``make top-check`` holds the placed top to
+its floorplan: the column, R0 tiles, channels of at most 10 um, the top
+strip, and the pin edges and lane order.
+
+With 29,755 cells in each tile and 7,627 beside them, the design holds
+483,707 cells as placed, taps aside, against the 440,000 of the plan.
+

@@ -1,0 +1,73 @@
+==========================================
+Fafnir-CPR runs
+==========================================
+
+1. Flow runs
+============
+
+Every run below was made from the repository with the make targets of
+its level, on 8 threads. Timing is at SS (0.63 V, 100 C) with ideal
+clocks, estimated parasitics, 5% derates early and late and 25 ps of
+setup uncertainty. Hold is with ideal clocks and is repaired only after
+the clock tree is built. No run has reached global routing yet, so the
+overflow and DRC columns are empty. Area is the standard-cell area at
+synthesis, or the design area at placement.
+
+The runs are listed in the table below. A record gives the cause and
+fix for each run that decided something.
+
+============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
+Run           Stage        WNS ps      TNS ps      Hold ps    Overflow  DRC  Area um2      Record
+============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
+tile-w6-s1    synthesis    .           .           .          .         .    4,387.4       Width trials
+tile-w5-s1    synthesis    .           .           .          .         .    3,627.9       Width trials
+tile-w7-s1    synthesis    .           .           .          .         .    6,075.4       Width trials
+tile-w6-p1    placement    0.0         0.0         -8.9       .         .    4,666         Width trials
+tile-w5-p1    placement    0.0         0.0         -9.5       .         .    3,870         Tile placement and the strap
+tile-w5-p2    placement    -5.6        -14.2       -9.2       .         .    3,870         Tile placement and the strap
+tile-w5-p3    placement    0.0         0.0         -9.5       .         .    3,870         Tile placement and the strap
+tile-w5-p4    placement    0.0         0.0         -9.3       .         .    3,909         Top placement
+tile-w5-p5    placement    0.0         0.0         -9.3       .         .    3,907         Top placement
+top-s1        synthesis    .           .           .          .         .    633.9         Width trials
+top-s2        synthesis    .           .           .          .         .    629.2         Top placement
+top-s3        synthesis    .           .           .          .         .    629.2         Top placement
+top-p1        placement    failed      .           .          .         .    .             Top placement
+top-p2        placement    -355.3      -37,867.1   .          .         .    .             Top placement
+top-p3        placement    -413.0      -44,321.2   .          .         .    .             Top placement
+top-p4        placement    -68.2       -1,101.4    .          .         .    .             Top placement
+top-p5        placement    -141.5      -341.1      .          .         .    .             Top placement
+top-p6        placement    -3.5        -3.5        .          .         .    .             Top placement
+top-p7        placement    -3.5        -3.5        .          .         .    .             Top placement
+top-p8        placement    -21.8       -67.2       .          .         .    .             Top placement
+top-p9        placement    -7.5        -7.5        .          .         .    .             Top placement
+============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
+
+The tile's worst setup slack at placement is +9.8 ps in runs
+``tile-w5-p1`` and ``tile-w5-p3``, +9.5 ps in ``tile-w5-p4`` and
++9.1 ps in ``tile-w5-p5``. Run ``tile-w5-p4`` has the narrowed
+imaginary ports, and ``tile-w5-p5`` holds ``scan_en`` at 0 in the
+functional mode. Hold is not given for the top, whose clock is ideal
+across the whole column at placement. The top's column hops are given
+in the record "Top placement". The top's area at placement is not
+given, because its core is mostly the tiles and channels.
+
+2. Bench and sign-off runs
+==========================
+
+These runs use ``signoff run`` on the RTL with ``--only`` and are
+listed in the table below.
+
+============  =========================  ===========================================
+Run           Checks                     Result
+============  =========================  ===========================================
+bench-1       lock, design, bench        15 of 16, ``extremes`` failed (width 6)
+bench-2       lock, design, bench        16 of 16 (width 6)
+bench-3       lock, design, bench        16 of 16 (width 5, final cases)
+mutants-1     mutants, top               bars met, 2 survivors (width 6)
+mutants-2     mutants, top and tile      30 of 30 and 20 of 20 at both levels
+coverage-1    coverage, top and tile     100% of lines and branches at both levels
+early-1       early, tile                PARTIAL, every judged item passed (``tile-w5-p5``)
+early-2       early, top                 sdc failed, no TT view of the tile (``top-s2``)
+early-3       early, top                 sdc failed, scan ports without a functional budget
+early-4       early, top                 PARTIAL, every judged item passed (``top-s3``)
+============  =========================  ===========================================
