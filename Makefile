@@ -9,7 +9,7 @@ OUT     := build/signoff
 
 export THREADS
 
-.PHONY: all model cases check-cases bench bench-tile mutants early ci signoff clean
+.PHONY: all model cases check-cases bench bench-tile mutants early level-targets ci signoff clean
 
 all: tile-place top-place
 
@@ -50,6 +50,17 @@ include flow/top.mk
 early: tile-place tile-views top-synth
 	$(SIGNOFF) run signoff/fafnir_tile.toml --early build/fafnir_tile/placed.odb
 	$(SIGNOFF) run signoff/fafnir_cpr.toml --early build/fafnir_cpr/synth.v
+
+# ------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ------------------------------------------------------------------
+TILE_TARGET_ODB ?= build/fafnir_tile/placed.odb
+TOP_TARGET_ODB  ?= build/fafnir_cpr/placed.odb
+
+level-targets: tile-place tile-views top-place
+	LEVEL=tile ODB=$(TILE_TARGET_ODB) THREADS=2 openroad -exit -no_init scripts/level_targets.tcl
+	LEVEL=top ODB=$(TOP_TARGET_ODB) TILE_LIB_TT=build/fafnir_tile/views/fafnir_tile_TT.lib \
+	    THREADS=2 openroad -exit -no_init scripts/level_targets.tcl
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -402,3 +402,33 @@ strip, and the pin edges and lane order.
 With 29,755 cells in each tile and 7,627 beside them, the design holds
 483,707 cells as placed, taps aside, against the 440,000 of the plan.
 
+
+10. Level targets
+=================
+
+``make level-targets`` holds each level to the targets that the
+sign-off command does not measure. It reads the level's database
+(``TILE_TARGET_ODB`` and ``TOP_TARGET_ODB``, the placed databases unless
+set) with the TT libraries and prints the figures below. It fails on a
+missed target, a missing database, a cell without a threshold flavour
+or a power report without a leakage figure. It was seen to fail with
+the utilization target set to 40% and with a missing database.
+
+The figures of runs ``tile-w5-p5`` and ``top-p9`` are given in the
+table below. Utilization counts the standard cells and taps against
+the core outside the tiles. The top has no utilization target, because
+its core is mostly the tile column and its channels. Leakage is that of
+the standard cells at TT, without the tiles at the top.
+
+=======================  ===============  ===============  =====================
+Figure                   Tile             Top              Target
+=======================  ===============  ===============  =====================
+utilization              58.0%            3.6%             58% +/- 2 (tile)
+SLVT share of cells      22.6%            4.5%             at most 25%
+LVT share of cells       14.4%            24.2%            .
+RVT share of cells       63.0%            71.3%            at least 30%
+leakage at TT            69.3 uW          9.2 uW           recorded
+=======================  ===============  ===============  =====================
+
+These are figures of the first closure at placement, before the clock
+trees and hold repair, and before any leakage recovery.
