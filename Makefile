@@ -43,6 +43,7 @@ mutants:
 # ------------------------------------------------------------------
 include flow/tile.mk
 include flow/top.mk
+include flow/checks.mk
 
 # ------------------------------------------------------------------
 # Early sign-off of constraints and taps

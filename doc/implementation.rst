@@ -11,17 +11,17 @@ its registers renamed after the RTL registers, and mapped to the ASAP7
 cells at the slow corner (SS, 0.63 V, 100 C). The flow runs one
 script for each stage, and each stage reads the checkpoint of the
 stage before it. The stages are listed in the table below, with their
-run times on 8 threads in run ``tile-w5-p4``.
+run times on 8 threads in run ``tile-w5-p6``.
 
 ==================  ===================================================  ==========
 Stage               Work                                                 Run time
 ==================  ===================================================  ==========
-synthesis           Yosys, flat, all three flavours, no full adders      45 s
-floorplan           scan swap, die from the cell area, taps, pins        7 s
+synthesis           Yosys, flat, all three flavours, no full adders      38 s
+floorplan           scan swap, die from the cell area, taps, pins        9 s
 power grid          M1 and M2 rails, M5 straps as supply pins            7 s
-global placement    timing driven                                        67 s
-placement           scan stitching, enable tree, repair, legalization    18 s
-views               abstract LEF, Liberty at SS and FF                   15 s each
+global placement    timing driven                                        70 s
+placement           scan stitching, enable tree, repair, legalization    21 s
+views               abstract LEF, Liberty at SS, TT and FF               17 s each
 ==================  ===================================================  ==========
 
 A stage reruns only when the content of one of its inputs changes. The
@@ -35,19 +35,21 @@ The first synthesis at full size, with ``FOURTH_POWER_BITS`` = 6,
 gave 36,171 cells. Trial synthesis at widths 5 and 7 gave 29,400 and
 52,350 cells, and width 5 was chosen as nearest to 27,000 cells a tile
 (run record "Width trials of the fourth-power input"). The synthesis
-at width 5 with the narrowed imaginary boundary ports (run
-``tile-w5-p4``) gave the figures in the table below. Flops map to
-DFFHQN, which has a scan twin, and the clock gates are the ICGx1 cells
-of the RTL wrapper.
+at width 5, with the narrowed imaginary boundary ports and without FSM
+extraction (run ``tile-w5-p6``), gave the figures in the table below.
+Flops map to DFFHQN, which has a scan twin, and the clock gates are the
+ICGx1 cells of the RTL wrapper. FSM extraction is off because it had
+recoded an arctangent register without reset as a one-hot pair (run
+record "Four-state simulation and FSM extraction").
 
 =========  ======  =========  =======
 Group      Cells   Area um2   Share
 =========  ======  =========  =======
-total      29816   3663.8     100.0%
-flops      3029    883.3      10.2%
-LVT        3638    954.0      12.2%
-RVT        18796   1867.1     63.0%
-SLVT       7382    842.7      24.8%
+total      29077   3606.0     100.0%
+flops      3025    882.1      10.4%
+LVT        3613    949.8      12.4%
+RVT        17783   1767.4     61.2%
+SLVT       7681    888.8      26.4%
 =========  ======  =========  =======
 
 The carry chains use the Kogge-Stone map in place of the kit's full
@@ -62,30 +64,30 @@ change in the leakage recovery.
 --------
 
 The core is sized so that the cells after the scan swap, with the taps,
-fill 58% of it at the start of placement. Each of the 3,029 flops grows
+fill 58% of it at the start of placement. Each of the 3,025 flops grows
 from 0.292 um2 to 0.365 um2 in the swap. The derivation for run
-``tile-w5-p4`` is given in the table below.
+``tile-w5-p6`` is given in the table below.
 
 =====================================  ==============
 Quantity                               Value
 =====================================  ==============
-cell area after the scan swap          3884.7 um2
-taps and end caps (755)                about 22 um2
-core area at 58%                       about 6,735 um2
-rows (even, 0.27 um)                   136
-core height                            36.720 um
+cell area after the scan swap          3826.5 um2
+taps and end caps (744)                about 22 um2
+core area at 58%                       about 6,635 um2
+rows (even, 0.27 um)                   134
+core height                            36.180 um
 core width (whole sites of 0.054 um)   183.330 um
-aspect                                 4.99
+aspect                                 5.07
 core margin on every side              0.540 um
-die                                    184.410 x 37.800 um
+die                                    184.410 x 37.260 um
 =====================================  ==============
 
 The taps stand 25 um apart in alternate rows, with a tap cell at each
 row end. The utilization at placement, after repair, the scan enable
-tree and the scan port buffers, is 58.0%.
+tree and the scan port buffers, is 57.9%.
 
-The column of sixteen tiles with 8.1 um channels and a 20 um top strip
-is 751 um tall, against the 700 um of the plan. The wrap from tile 0
+The column of sixteen tiles with 8 um channels and a 20 um top strip
+is about 745 um tall, against the 700 um of the plan. The wrap from tile 0
 to tile 15 is about 700 um of column.
 
 2.2 Placement order
@@ -260,7 +262,7 @@ the south edge, turning at the slice edges, with the band count chosen
 so that the runs along a band are about as long as the steps between
 bands. Each chain enters at ``scan_in[j]`` and its last flop drives
 ``scan_out[j]`` through a BUFx2 placed next to it, which replaces the
-low tie of the RTL. The chains hold 757, 757, 757 and 758 flops (run ``tile-w5-p4``).
+low tie of the RTL. The chains hold 756, 756, 756 and 757 flops (run ``tile-w5-p6``).
 
 5.2 Scan enable tree
 --------------------
@@ -270,7 +272,7 @@ buffers across the tile, which missed the functional budget by 576 ps.
 The net is therefore left alone in global placement, and after
 stitching it gets a tree by location: 78 BUFx4f leaves of about 40
 enable pins in two rows of bins, 8 BUFx8 trunks over runs of leaves and
-one BUFx12f root (run ``tile-w5-p4``). The tree is timed in the shift
+one BUFx12f root (run ``tile-w5-p6``). The tree is timed in the shift
 mode, since ``scan_en`` is constant in the functional mode.
 
 6. Tile results at placement
@@ -278,7 +280,7 @@ mode, since ``scan_en`` is constant in the functional mode.
 
 Timing at placement is taken at SS with estimated parasitics, ideal
 clocks, 5% derates early and late, 25 ps of setup uncertainty, the scan
-flops and the clock gates. The results of run ``tile-w5-p5`` are given
+flops and the clock gates. The results of run ``tile-w5-p6`` are given
 in the table below.
 
 ===============================  ==============
@@ -286,11 +288,11 @@ Figure                           Value
 ===============================  ==============
 setup WNS                        0.0 ps
 setup TNS                        0.0 ps
-worst setup slack                +9.1 ps
-worst hold slack (ideal clock)   -9.3 ps
-cells placed, taps aside         29,755
-taps and end caps                755
-utilization                      58.0%
+worst setup slack                +10.3 ps
+worst hold slack (ideal clock)   -7.7 ps
+cells placed, taps aside         28,992
+taps and end caps                744
+utilization                      57.9%
 ===============================  ==============
 
 The worst setup paths are the column outputs, from a boundary register
@@ -399,8 +401,11 @@ the port carries nothing. ``make top-check`` holds the placed top to
 its floorplan: the column, R0 tiles, channels of at most 10 um, the top
 strip, and the pin edges and lane order.
 
-With 29,755 cells in each tile and 7,627 beside them, the design holds
-483,707 cells as placed, taps aside, against the 440,000 of the plan.
+Run ``top-p9`` was placed with the tile of run ``tile-w5-p5``, which
+was 0.54 um taller than that of run ``tile-w5-p6``. With 28,992 cells in
+each tile of run ``tile-w5-p6`` and the 7,627 of run ``top-p9`` beside
+them, the design holds about 471,500 cells as placed, taps aside,
+against the 440,000 of the plan.
 
 
 10. Level targets
@@ -414,7 +419,7 @@ missed target, a missing database, a cell without a threshold flavour
 or a power report without a leakage figure. It was seen to fail with
 the utilization target set to 40% and with a missing database.
 
-The figures of runs ``tile-w5-p5`` and ``top-p9`` are given in the
+The figures of runs ``tile-w5-p6`` and ``top-p9`` are given in the
 table below. Utilization counts the standard cells and taps against
 the core outside the tiles. The top has no utilization target, because
 its core is mostly the tile column and its channels. Leakage is that of
@@ -423,11 +428,11 @@ the standard cells at TT, without the tiles at the top.
 =======================  ===============  ===============  =====================
 Figure                   Tile             Top              Target
 =======================  ===============  ===============  =====================
-utilization              58.0%            3.6%             58% +/- 2 (tile)
-SLVT share of cells      22.6%            4.5%             at most 25%
-LVT share of cells       14.4%            24.2%            .
-RVT share of cells       63.0%            71.3%            at least 30%
-leakage at TT            69.3 uW          9.2 uW           recorded
+utilization              57.9%            3.6%             58% +/- 2 (tile)
+SLVT share of cells      24.2%            4.5%             at most 25%
+LVT share of cells       14.6%            24.2%            .
+RVT share of cells       61.2%            71.3%            at least 30%
+leakage at TT            72.5 uW          9.2 uW           recorded
 =======================  ===============  ===============  =====================
 
 These are figures of the first closure at placement, before the clock

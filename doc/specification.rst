@@ -226,7 +226,7 @@ Each symbol x = I + jQ of the block is derotated by theta:
    I'   = sat(round(P_re / 256))
    Q'   = sat(round(P_im / 256))
 
-where round is half away from zero (sign(v) * floor((|v| + 128) / 256))
+where round is half away from zero (``sign(v) * floor((|v| + 128) / 256)``)
 and sat clamps to -128 to 127. The RTL holds a table for phi only (0 to
 255, 9-bit unsigned entries) and applies the quadrant to the full
 products as a swap and negation. Because cos and sin of theta + 90
@@ -283,28 +283,28 @@ sides, so a neighbor's value is received one stage after it was sent.
 
 The stages are listed in the table below.
 
-=======  =====  ==============================================================
-Stage    Level  Work
-=======  =====  ==============================================================
-0        tile   input register at the west edge (top: ``eq_valid`` register)
-1 to 3   tile   fourth power (truncation and squares, complex square, fourth power)
-4        tile   own four-term sum, boundary sums ``north_out`` and ``south_out``
-5        tile   neighbor terms received (register A)
-6        tile   neighbor terms aligned (register B; the wrap enters here)
-7        tile   window sum
-8        tile   octant fold
-9        tile   normalization
-10 to 14 tile   CORDIC, two iterations a stage
-15       tile   unfold, phi (also ``south_out_phi``)
-16       tile   north phi received, own phi delayed, coefficient lookup
-17       tile   delta and slip flag (``up_delta``, ``up_slip``), products begin
-18       top    deltas and slip flags received
-19       top    prefix sums, carried quadrant, slip counters (``down_quadrant``)
-20       tile   quadrant received, products complete
-21       tile   quadrant rotation, rounding, saturation (also ``south_out_sign``)
-22       tile   north decision received
-23       tile   differential decoding, output register at the east edge
-=======  =====  ==============================================================
+========  =====  ==============================================================
+Stage     Level  Work
+========  =====  ==============================================================
+0         tile   input register at the west edge (top: ``eq_valid`` register)
+1 to 3    tile   fourth power (truncation and squares, complex square, fourth power)
+4         tile   own four-term sum, boundary sums ``north_out`` and ``south_out``
+5         tile   neighbor terms received (register A)
+6         tile   neighbor terms aligned (register B; the wrap enters here)
+7         tile   window sum
+8         tile   octant fold
+9         tile   normalization
+10 to 14  tile   CORDIC, two iterations a stage
+15        tile   unfold, phi (also ``south_out_phi``)
+16        tile   north phi received, own phi delayed, coefficient lookup
+17        tile   delta and slip flag (``up_delta``, ``up_slip``), products begin
+18        top    deltas and slip flags received
+19        top    prefix sums, carried quadrant, slip counters (``down_quadrant``)
+20        tile   quadrant received, products complete
+21        tile   quadrant rotation, rounding, saturation (also ``south_out_sign``)
+22        tile   north decision received
+23        tile   differential decoding, output register at the east edge
+========  =====  ==============================================================
 
 Three paths wrap around the column. Block 15 needs block 0 of the next
 cycle, which exists one cycle later than any other neighbor's data, so

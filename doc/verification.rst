@@ -376,3 +376,213 @@ The following are not checked by this testbench:
   direction window of ``extremes`` makes phi depend on it (section 2.3),
   so a fault there is found only if the random data happens to reach
   such a window.
+
+6. Netlist simulations
+======================
+
+6.1 Setup
+---------
+
+Two short simulations in Icarus Verilog (version 13) check the gate
+netlists for what the testbench on the RTL cannot see: unknown values
+after reset and the scan chains. They read the flow's netlists,
+databases and logs and never build them, so each must run after the
+stages that it reads. The make targets are listed in the table below.
+Their files are written under ``build/checks/``.
+
+==========================  =========================================  ======================================
+Target                      Design                                     Reads
+==========================  =========================================  ======================================
+``make four-state``         top and tile after synthesis               both ``synth.v``
+``make scan-shift-tile``    tile after placement                       tile ``placed.odb``, placement log
+``make scan-shift-top``     top and sixteen tiles after placement      both ``placed.odb``, placement logs
+``make scan-shift``         both of the above                          .
+==========================  =========================================  ======================================
+
+Each target prints one line that starts with ``four_state:`` or
+``scan_shift:`` and gives its figure. It exits with a non-zero status on
+any failed check, a missing netlist, database, log or cell model, an
+error of Icarus or OpenROAD, and a time-out (``CHECKS_TIMEOUT``,
+3,600 s for each tool run). The netlists to simulate can be replaced by
+``FOUR_STATE_TOP``, ``FOUR_STATE_TILE``, ``SCAN_TILE_NETLIST`` and
+``SCAN_TOP_NETLIST``.
+
+The RTL is not simulated, because Icarus cannot read the unpacked array
+parameter ``ATAN_TABLE`` of the package.
+
+The cell models are the kit's behavioural models in
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, read where they lie.
+They exist for the RVT cells only. The LVT and SLVT cells have the same
+functions, so each check simulates a copy of the netlist in which every
+cell is renamed to its RVT twin. The flops, scan flops and clock gates
+are modelled by UDP tables that give x from an unknown data, enable or
+clock, so the models serve four-state simulation as they are. Icarus
+ignores their timing checks and warns that edge-sensitive ``ifnone``
+paths are not supported. The delayed pins of the timing checks become
+copies of the pins, and every cell has zero delay. A race between a
+gated clock and data launched by ``clk`` would show as a wrong chain
+length in the scan shift simulation, and none is seen.
+
+6.2 Four-state simulation
+-------------------------
+
+``tests/four_state/four_state_tb.sv`` instantiates the synthesized top
+with sixteen copies of the synthesized tile. Every register starts at x.
+The stimulus is listed in the table below. Both clocks run from time
+zero, ``clk`` at 0.888 ns and ``cfg_clk`` at 5 ns with its first edge
+at 3.817 ns, so that no two edges meet.
+
+=====================  =============================================================
+Part                   Stimulus
+=====================  =============================================================
+Power-up               ``rst_n`` low for 16 ``clk`` edges and ``cfg_rst_n`` low for 4
+                       ``cfg_clk`` edges from time zero, the minimum of each
+Data                   ``eq_valid`` high in three cycles of four at random and
+                       ``eq_data`` random in every cycle, from time zero
+Register port          ID, STATUS, COMMAND with SNAPSHOT and CLEAR, six STATUS
+                       reads, the sixteen SNAPSHOT registers, address 0x03 and
+                       COMMAND with SNAPSHOT, in a loop from time zero
+Configuration reset    alone, from ``cfg_clk`` cycle 50 for 4 cycles
+Core reset             alone, from ``clk`` cycle 400 for 16 cycles
+End                    after 600 ``clk`` cycles
+=====================  =============================================================
+
+A domain is checked from the edge at which its reset first acts, the
+fourth ``clk`` edge after ``rst_n`` is first sampled low and the second
+``cfg_clk`` edge after ``cfg_rst_n`` is first sampled low (interface
+datasheet, sections 4.1 and 4.2). From then on ``fec_valid``,
+``cfg_ack`` and ``cfg_rdata`` must hold no x or z bit at any falling
+edge of their clock, and ``fec_data`` none from the first cycle with
+``fec_valid`` high. The run also fails with fewer than 300 valid
+outputs, 20 accesses or 2 reads of nonzero data, since a quiet run
+would prove little. The figure is the sum over the four outputs of the
+cycles in which the output is unknown.
+
+6.3 Scan shift simulation
+-------------------------
+
+``tests/scan_shift/scan_shift_tb.sv`` holds ``scan_en`` high and clocks
+every chain at the same time at 100 MHz, with ``clk`` also driving
+``cfg_clk`` at the top. The netlists are written from the placed
+databases by OpenROAD, without the taps, fillers and decaps, which have
+no model. The tile's chain lengths are taken from the lines of its
+stitching in the placement log, and the number of SDFH flops in the
+netlist must equal their sum. A chain of the top runs through chain j
+of all sixteen tiles, so its expected length is sixteen times that of
+the tile's chain j. Chains 4 and 5 hold the top's own flops and take
+their lengths from the top's stitching report, and the number of the
+top's own SDFH flops must equal their sum.
+
+Each chain is driven with 64 random bits followed by zeros, for the
+longest expected length plus 512 cycles. Bit t is driven before rising
+edge t and ``scan_out`` is read before the same edge, so a chain of n
+flops must return bit t - n at edge t, inverted when n is odd, because
+every SDFH flop has only QN. The measured length is the smallest delay
+at which the whole record matches, including the x of the power-up
+contents until the chain has been filled. A chain passes when the
+measured length equals the stitched length. A constant input leaves
+every flop of an inverting chain unchanged, so the zeros keep the
+netlist quiet and the simulation about 30 times faster than random
+data in every cycle.
+
+Only the shift is simulated. Capture into the scan flops, and the
+chains after the clock tree and routing, are not.
+
+6.4 Results
+-----------
+
+The results of the runs ``four-state-1`` and ``scan-shift-1`` are
+given in the tables below. They were made with the make targets above
+on the netlists and databases in ``build/`` at the time: the tile of run
+``tile-w5-p5``, and the top synthesized and placed with its own flops
+stitched into chains 4 and 5.
+
+==============  ==========================================  =====================
+Output          Cycles with an unknown value                Run
+==============  ==========================================  =====================
+``fec_valid``   0 of 596                                    ``four-state-1``
+``fec_data``    398 of 596, from 40.848 ns to 393.384 ns    ``four-state-1``
+``cfg_ack``     0 of 104                                    ``four-state-1``
+``cfg_rdata``   14 of 104                                   ``four-state-1``
+==============  ==========================================  =====================
+
+The four-state check fails with the line ``four_state: 412 unknown
+control outputs over 596 clk and 104 cfg_clk cycles`` (378 valid
+outputs, 48 accesses). ``fec_data`` is unknown from the first output
+after power-up until the first output after the core reset at cycle
+400.
+
+The cause is in the tile netlist. The FSM extraction of Yosys took the
+stage 10 angle register of the arctangent (``u_arctan.g_stage[10].z_held``)
+for a state machine, because it takes only two values (0x0CB9 and
+0x0347), and recoded it as two one-hot flops with a reset state guessed
+from its input multiplexer. The register has no reset, as a datapath
+register should, so at power-up the pair holds x (in silicon any of the
+four codes), and the flop ``\u_arctan.g_stage[11].z_in[32]_reg``, which
+is clocked by the same stage 10 gate and decodes the pair, takes x at
+the first valid cycle. Phi of that cycle is then unknown in every tile.
+It reaches the carried phi, the unwrap of tile 0, the slip counters and
+the quadrant carry, and the carry keeps it until the core reset. The
+unknown ``cfg_rdata`` cycles can only be reads of SNAPSHOT registers,
+which take their values from those counters. A search of the tile
+netlist finds no other flop whose input depends on another flop of its
+own gated clock, apart from flops that hold their own value. The Yosys
+log of the tile synthesis names this as its only FSM, and the top
+synthesis finds none.
+
+A trial synthesis of the tile with the FSM extraction turned off
+(``synth -nofsm``, the tile script otherwise unchanged, written under
+``build/checks/``) gave 29,077 cells against 29,816 and no flop of that
+kind. With that tile netlist and the same top netlist, the check passes
+with ``four_state: 0 unknown control outputs over 596 clk and 104
+cfg_clk cycles``. The tile synthesis of the flow now runs with
+``-nofsm`` (run ``tile-w5-p6``). It gives a netlist of the same 29,077
+cells, and the check passes on it with the same line (run
+``four-state-2``). The scan shift simulation was not run again on the
+placement of run ``tile-w5-p6``.
+
+=============  =========================================  ======================  ================
+Chains         Path                                       Lengths                 Run
+=============  =========================================  ======================  ================
+tile 0 to 3    tile ``scan_in[j]`` to ``scan_out[j]``     757, 757, 757, 758      ``scan-shift-1``
+top 0 to 3     through chain j of the sixteen tiles       12,112 (three), 12,128  ``scan-shift-1``
+top 4          the top's ``clk`` flops                    705                     ``scan-shift-1``
+top 5          the top's ``cfg_clk`` flops                283                     ``scan-shift-1``
+=============  =========================================  ======================  ================
+
+Every measured length equals the stitched length, so both levels pass
+with the lines ``scan_shift: tile 4 of 4 chains shift at their stitched
+length`` and ``scan_shift: top 6 of 6 chains shift at their stitched
+length``. The tile run takes 16 s and the top run 31 minutes on one
+thread, most of it in clocking the 49,452 flops of the top.
+
+6.5 Failure on bad input
+------------------------
+
+Each check was seen to fail once on a bad input, with the results listed
+in the table below. The bad netlists were edited copies under
+``build/checks/bad/``, given to the targets through the variables of
+section 6.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Target
+     - Bad input
+     - Result
+   * - ``four-state``
+     - ``FOUR_STATE_TOP`` names a netlist that does not exist
+     - ``four_state: FAIL, missing`` and the file name
+   * - ``four-state``
+     - a copy of the top netlist in which ``cfg_ack_reg`` takes its own
+       QN at D, so that it keeps its power-up x
+     - ``cfg_ack`` unknown in 104 of 104 ``cfg_clk`` cycles, no access
+       completed
+   * - ``scan-shift-tile``
+     - a copy of the tile netlist in which one flop of chain 3 is
+       bypassed, the SI of the next flop taking the SI net of the
+       bypassed one
+     - chain 3 measured at 757 flops against 758 stitched
+
+In every case the script exited with status 1 and make with status 2.

@@ -28,6 +28,7 @@ tile-w5-p2    placement    -5.6        -14.2       -9.2       .         .    3,8
 tile-w5-p3    placement    0.0         0.0         -9.5       .         .    3,870         Tile placement and the strap
 tile-w5-p4    placement    0.0         0.0         -9.3       .         .    3,909         Top placement
 tile-w5-p5    placement    0.0         0.0         -9.3       .         .    3,907         Top placement
+tile-w5-p6    placement    0.0         0.0         -7.7       .         .    3,842         Four-state and FSM extraction
 top-s1        synthesis    .           .           .          .         .    633.9         Width trials
 top-s2        synthesis    .           .           .          .         .    629.2         Top placement
 top-s3        synthesis    .           .           .          .         .    629.2         Top placement
@@ -44,9 +45,10 @@ top-p9        placement    -7.5        -7.5        .          .         .    .  
 
 The tile's worst setup slack at placement is +9.8 ps in runs
 ``tile-w5-p1`` and ``tile-w5-p3``, +9.5 ps in ``tile-w5-p4`` and
-+9.1 ps in ``tile-w5-p5``. Run ``tile-w5-p4`` has the narrowed
-imaginary ports, and ``tile-w5-p5`` holds ``scan_en`` at 0 in the
-functional mode. Hold is not given for the top, whose clock is ideal
++9.1 ps in ``tile-w5-p5`` and +10.3 ps in ``tile-w5-p6``. Run
+``tile-w5-p4`` has the narrowed imaginary ports, ``tile-w5-p5`` holds
+``scan_en`` at 0 in the functional mode, and ``tile-w5-p6`` is
+synthesized without FSM extraction. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
 given, because its core is mostly the tiles and channels.
@@ -70,4 +72,7 @@ early-1       early, tile                PARTIAL, every judged item passed (``ti
 early-2       early, top                 sdc failed, no TT view of the tile (``top-s2``)
 early-3       early, top                 sdc failed, scan ports without a functional budget
 early-4       early, top                 PARTIAL, every judged item passed (``top-s3``)
+four-state-1  four-state simulation      412 unknown control outputs (``tile-w5-p5``)
+four-state-2  four-state simulation      0 unknown control outputs (``tile-w5-p6``)
+scan-shift-1  scan shift simulation      every chain of the tile and top shifts its length
 ============  =========================  ===========================================

@@ -38,7 +38,10 @@ hierarchy -check -top $top
 
 # The carry chains take the Kogge-Stone map and no full-adder cells,
 # because the kit's FAx1 and HAxp5 chains set the clock at this size.
-synth -flatten -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# FSM extraction is off. It recoded an arctangent register that takes no
+# reset as a one-hot pair, whose power-up state then reached the phase
+# track, and the RTL holds no state machine that needs recoding.
+synth -flatten -top $top -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge

@@ -45,8 +45,10 @@ foreach name [lsort -unique $names] {
 # ------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------
-# Same carry map as the tile, for the prefix sums and slip counters
-synth -flatten -top fafnir_cpr -noabc -extra-map [file dirname $platform_dir]/common/lcu_kogge_stone.v
+# Same carry map as the tile, for the prefix sums and slip counters.
+# FSM extraction is off, as in the tile, so no register without a
+# reset is recoded.
+synth -flatten -top fafnir_cpr -noabc -nofsm -extra-map [file dirname $platform_dir]/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
