@@ -321,8 +321,9 @@ in valid cycles, since the track passes over invalid cycles.
 The boundary sums cross the tile edges as two-term sums of PAIR_BITS =
 4B bits, the real part whole and the imaginary part without its three
 low bits. Every imaginary term, 4iq(i^2 - q^2), is a multiple of 24, so
-those bits are always zero and the receiver restores them as zeros. An
-assertion in the tile checks them in every valid cycle.
+those bits are always zero and the receiver restores them as zeros. The
+reference model's self-test checks this for every input at widths 5, 6
+and 7.
 
 The quadrant loop is the only recurrence. At stage 19 the top adds the
 sixteen deltas of a cycle as a prefix sum onto the carried quadrant,

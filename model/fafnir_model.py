@@ -55,6 +55,14 @@ def term_bits(bits):
     return 4 * bits - 1
 
 
+def read_im_zero_bits(path=PACKAGE_PATH):
+    text = Path(path).read_text()
+    match = re.search(r"localparam\s+int\s+IM_ZERO_BITS\s*=\s*(\d+)\s*;", text)
+    if match is None:
+        raise ValueError("%s sets no IM_ZERO_BITS" % path)
+    return int(match.group(1))
+
+
 # ------------------------------------------------------------------
 # Fourth power
 # ------------------------------------------------------------------
@@ -547,14 +555,16 @@ def check_arctangent(test, bits, angles=ATAN_TABLE):
     return worst_error
 
 
-def check_terms(test, bits):
+def check_terms(test, bits, im_zero_bits=None):
     limit = 1 << (term_bits(bits) - 1)
     largest_re = smallest_re = largest_im = smallest_im = 0
+    im_low_bits = 0
     for sym_i in range(-128, 128, 1 << (8 - bits)):
         for sym_q in range(-128, 128, 1 << (8 - bits)):
             term_re, term_im = fourth_power(sym_i, sym_q, bits)
             largest_re, smallest_re = max(largest_re, term_re), min(smallest_re, term_re)
             largest_im, smallest_im = max(largest_im, term_im), min(smallest_im, term_im)
+            im_low_bits |= term_im
     fits = -limit <= min(smallest_re, smallest_im) and max(largest_re, largest_im) < limit
     test.check(fits, "B = %d term leaves %d signed bits" % (bits, term_bits(bits)))
 
@@ -563,6 +573,13 @@ def check_terms(test, bits):
     test.check(sum_fits, "B = %d window sum leaves %d signed bits" % (bits, 4 * bits + 2))
     test.report("terms, B = %d" % bits, "re %d to %d, im %d to %d, TERM_BITS %d"
                 % (smallest_re, largest_re, smallest_im, largest_im, term_bits(bits)))
+
+    # The tile ports drop the low imaginary bits that every term leaves zero
+    if im_zero_bits is None:
+        im_zero_bits = read_im_zero_bits()
+    zero_mask = (1 << im_zero_bits) - 1
+    test.check(im_low_bits & zero_mask == 0,
+               "B = %d imaginary terms have their %d low bits zero" % (bits, im_zero_bits))
 
 
 def self_test(bits_list=(5, 6, 7), angles=ATAN_TABLE, cos_table=COS_TABLE, sin_table=SIN_TABLE):

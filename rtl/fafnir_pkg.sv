@@ -18,6 +18,7 @@ package fafnir_pkg;
 
   // Every imaginary term is a multiple of 24, so the imaginary boundary
   // sums cross the tile edges without their three low bits, which are zero.
+  // The model's self-test checks this over every input at each width.
   localparam int IM_ZERO_BITS = 3;
   localparam int IM_PAIR_BITS = PAIR_BITS - IM_ZERO_BITS;
 

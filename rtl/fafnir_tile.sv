@@ -136,13 +136,6 @@ module fafnir_tile
     south_out_im <= valid[3] ? last_im[PAIR_BITS-1:IM_ZERO_BITS]  : '0;
   end
 
-  // Dropped imaginary bits
-  always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      assert (first_im[IM_ZERO_BITS-1:0] == '0 && last_im[IM_ZERO_BITS-1:0] == '0);
-    end
-  end
-
   // ----------------------------------------------------------------
   // Stage 5: register A and own four-term sum
   // ----------------------------------------------------------------

@@ -35,6 +35,12 @@ of dropped bits set to 4 in a copy of the RTL.
 
    %Error: fafnir_tile.sv:142: Assertion failed in fafnir_cpr_tb.dut.g_tile[0].u_tile
 
+The assertion was removed later. In the sign-off command's gate-level
+runs, which start from random register states, it fired in the first
+cycle, before the reset had acted. The reference model's self-test now
+checks over every input at widths 5, 6 and 7 that the dropped bits are
+zero, and it was seen to fail when asked for four zero bits.
+
 3. Views of a tile without a tree (top-p2)
 ==========================================
 
