@@ -43,14 +43,21 @@ mutants:
 # ------------------------------------------------------------------
 include flow/tile.mk
 include flow/top.mk
+include flow/top_finish.mk
 include flow/checks.mk
 
 # ------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # ------------------------------------------------------------------
+# The placed tile's views stand in for the routed tile's, which the
+# top's configuration names, because they have the same ports and arcs.
 early: tile-place tile-views top-synth
 	$(SIGNOFF) run signoff/fafnir_tile.toml --early build/fafnir_tile/placed.odb
-	$(SIGNOFF) run signoff/fafnir_cpr.toml --early build/fafnir_cpr/synth.v
+	mkdir -p build/early_views
+	for suffix in .lef _SS.lib _TT.lib _FF.lib; do \
+	    ln -sfn ../fafnir_tile/views/fafnir_tile$$suffix build/early_views/fafnir_tile_final$$suffix; \
+	done
+	$(SIGNOFF) run signoff/fafnir_cpr.toml --early build/fafnir_cpr/synth.v -D tile_views=build/early_views
 
 # ------------------------------------------------------------------
 # Targets that the sign-off command does not measure

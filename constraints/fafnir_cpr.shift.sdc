@@ -74,11 +74,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # clk and cfg_clk crossings
 # ------------------------------------------------------------------
 # The clocks stay asynchronous in shift and no chain crosses between them.
-# The functional crossings keep their one core period bound, and hold is
-# cut because the capture edge is random.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The crossings are bounded by one shift period, because scan_en, which
+# is timed on clk, also reaches the cfg_clk flops and settles within a
+# shift cycle. Hold is cut because the capture edge is random.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Same reasoning from the control side into the core.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -10,11 +10,14 @@ TOP_SDC     := constraints/fafnir_cpr.func.sdc
 TOP_COMMON  := flow/common/platform.tcl flow/common/openroad.tcl flow/common/design_setup.tcl
 TOP_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The tile's abstract and timing views; the tile flow builds them
+# The tile's abstract and timing views; the tile flow builds them. The
+# views of the routed tile take the place of those of the placed tile
+# once they exist.
 TILE_VIEWS  ?= build/fafnir_tile/views
-TILE_LEF    ?= $(TILE_VIEWS)/fafnir_tile.lef
-TILE_LIB_SS ?= $(TILE_VIEWS)/fafnir_tile_SS.lib
-TILE_LIB_FF ?= $(TILE_VIEWS)/fafnir_tile_FF.lib
+tile_view    = $(firstword $(wildcard $(TILE_VIEWS)/fafnir_tile_final$(1)) $(TILE_VIEWS)/fafnir_tile$(1))
+TILE_LEF    ?= $(call tile_view,.lef)
+TILE_LIB_SS ?= $(call tile_view,_SS.lib)
+TILE_LIB_FF ?= $(call tile_view,_FF.lib)
 TOP_TILE    := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
 TOP_ENV     := TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
@@ -52,9 +55,9 @@ define top_run
 endef
 
 $(eval $(call top_stamp,synth,design.json $$(TOP_RTL) flow/top/synth.tcl flow/common/platform.tcl $(TOP_SDC),))
-$(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/synth.v $(TOP_TILE)))
+$(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/synth.v $(TOP_TILE)))
 $(eval $(call top_stamp,pdn,flow/top/pdn.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON),$(TOP_BUILD)/floorplan.odb))
-$(eval $(call top_stamp,place,flow/top/place.tcl flow/top/picture.py flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/pdn.odb $(TOP_TILE)))
+$(eval $(call top_stamp,place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.py flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/pdn.odb $(TOP_TILE)))
 
 # ------------------------------------------------------------------
 # Stages

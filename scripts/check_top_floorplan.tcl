@@ -148,13 +148,26 @@ foreach port [$block getBTerms] {
 }
 judge [expr {![llength $high_pins]}] "signal pins at or below M7 ([llength $high_pins] above)"
 
+# Routing levels of a net's wire
+proc wire_levels {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set levels {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_POINT]} {
+            dict set levels [[$decoder getLayer] getRoutingLevel] 1
+        }
+    }
+    return [dict keys $levels]
+}
+
 set high_wires {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_top} { lappend high_wires [$net getName] }
+    foreach level [wire_levels $wire] {
+        if {$level > $signal_top} { lappend high_wires [$net getName] }
     }
 }
 judge [expr {![llength $high_wires]}] "signal wires at or below M7 ([llength [lsort -unique $high_wires]] nets above)"

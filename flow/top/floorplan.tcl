@@ -9,6 +9,8 @@ link_design fafnir_cpr
 source flow/common/design_setup.tcl
 read_checked_sdc $::env(TOP_SDC)
 
+source flow/top/scan_swap.tcl
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -25,20 +27,35 @@ set tile_master [$db findMaster fafnir_tile]
 set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 
-# Every tile starts on a row of the top, so the channel is the least
-# whole number of rows that reaches 8 um.
-set tile_pitch [expr {ceil(($tile_height + 8.0) / $row_height - 1e-6) * $row_height}]
+# Every tile starts on a row of the top, and its west and east pins
+# must fall on the top's M4 tracks, because the router found no access
+# to the first pin of a tile off them. The tile pitch is therefore the
+# least whole number of rows that reaches 8 um of channel and is also
+# a whole number of M4 tracks, and the south strip is the least number
+# of rows from ten that puts the pins on the tracks.
+set m4_pitch  48
+set m4_offset 12
+set row_dbu   [$site getHeight]
+set pin_box   [[$tile_master findMTerm {sym_in[0]}] getBBox]
+set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+set pitch_rows [expr {int(ceil(($tile_height + 8.0) / $row_height - 1e-6))}]
+while {($pitch_rows * $row_dbu) % $m4_pitch} { incr pitch_rows }
+set tile_pitch [expr {$pitch_rows * $row_height}]
 set channel    [expr {$tile_pitch - $tile_height}]
 if {$channel > 10.0} {
     error "channel of $channel um is over the 10 um limit"
 }
+
+set south_rows 10
+while {((4 + $south_rows) * $row_dbu + $pin_y - $m4_offset) % $m4_pitch} { incr south_rows }
 
 set edge_margin [expr {4 * $row_height}]
 set halo_x      [expr {20 * $site_width}]
 set halo_y      [expr {2 * $row_height}]
 set strip_width [expr {80 * $site_width}]
 set top_strip   [expr {74 * $row_height}]
-set south_strip [expr {10 * $row_height}]
+set south_strip [expr {$south_rows * $row_height}]
 
 set side        [expr {$strip_width + $halo_x}]
 set core_width  [expr {ceil((2 * $side + $tile_width) / $site_width - 1e-6) * $site_width}]

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------
-# picture.py   Small layout picture of the placed top
+# picture.py   Small layout picture of the top
 # ------------------------------------------------------------------
 # klayout -zz -r flow/top/picture.py -rd boxes=FILE -rd out=FILE -rd height=PIXELS
 import pya
 
-# die, tiles, own cells, port buffers, taps, pins
+# die, tiles, own cells, port buffers, taps, pins, routed M6 and M7
 styles = {
     "die":    (0xffffff, 0x000000, 1),
     "tap":    (0xe4e4e4, 0xe4e4e4, 0),
@@ -12,6 +12,8 @@ styles = {
     "cell":   (0x1f3a7a, 0x1f3a7a, 0),
     "buffer": (0xc0392b, 0xc0392b, 0),
     "pin":    (0xe08e0b, 0xe08e0b, 0),
+    "wire":   (0x2e8b57, 0x2e8b57, 0),
+    "clock":  (0xd81b60, 0xd81b60, 0),
 }
 
 layout = pya.Layout()

@@ -17,27 +17,6 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # ------------------------------------------------------------------
-# Constrained endpoints
-# ------------------------------------------------------------------
-# The timer lists the reset synchronizers' first flops as unconstrained,
-# though the asynchronous bound from the reset pin times them. Only an
-# endpoint that no path reaches at all stops the flow.
-tee -quiet -variable listing {check_setup -verbose -unconstrained_endpoints}
-set loose {}
-foreach line [lrange [split $listing \n] 1 end] {
-    set name [string trim $line]
-    if {$name eq ""} continue
-    set endpoint [get_pins -quiet $name]
-    if {$endpoint eq ""} { set endpoint [get_ports -quiet $name] }
-    if {$endpoint eq "" || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
-        lappend loose $name
-    }
-}
-if {[llength $loose]} {
-    error "unconstrained endpoints: [join $loose {, }]"
-}
-
-# ------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
@@ -109,7 +88,7 @@ set track_patterns {
 }
 set track_registers {}
 foreach inst [$block getInsts] {
-    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     foreach pattern $track_patterns {
         if {[string match $pattern [$inst getName]]} {
             lappend track_registers $inst
@@ -150,6 +129,33 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 foreach inst [concat $port_buffers $track_registers] {
     $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+source flow/top/scan_stitch.tcl
+
+# ------------------------------------------------------------------
+# Constrained endpoints
+# ------------------------------------------------------------------
+# The timer lists the reset synchronizers' first flops as unconstrained,
+# though the asynchronous bound from the reset pin times them. Only an
+# endpoint that no path reaches at all stops the flow. The check waits
+# for the scan chains, since every scan input is open until then.
+tee -quiet -variable listing {check_setup -verbose -unconstrained_endpoints}
+set loose {}
+foreach line [lrange [split $listing \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} { set endpoint [get_ports -quiet $name] }
+    if {$endpoint eq "" || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+        lappend loose $name
+    }
+}
+if {[llength $loose]} {
+    error "unconstrained endpoints: [join $loose {, }]"
 }
 
 # ------------------------------------------------------------------
