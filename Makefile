@@ -9,7 +9,7 @@ OUT     := build/signoff
 
 export THREADS
 
-.PHONY: all model cases check-cases bench bench-tile mutants early level-targets ci signoff clean
+.PHONY: all model cases check-cases bench bench-tile mutants early level-targets flat-timing ci signoff clean
 
 all: tile-place top-place
 
@@ -42,6 +42,7 @@ mutants:
 # Flow
 # ------------------------------------------------------------------
 include flow/tile.mk
+include flow/tile_finish.mk
 include flow/top.mk
 include flow/top_finish.mk
 include flow/checks.mk
@@ -69,6 +70,40 @@ level-targets: tile-place tile-views top-place
 	LEVEL=tile ODB=$(TILE_TARGET_ODB) THREADS=2 openroad -exit -no_init scripts/level_targets.tcl
 	LEVEL=top ODB=$(TOP_TARGET_ODB) TILE_LIB_TT=build/fafnir_tile/views/fafnir_tile_TT.lib \
 	    THREADS=2 openroad -exit -no_init scripts/level_targets.tcl
+
+# ------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ------------------------------------------------------------------
+FLAT_TOP_NETLIST  ?= build/fafnir_cpr/final.v
+FLAT_TILE_NETLIST ?= build/fafnir_tile/views/fafnir_tile_final.v
+
+# One sta session for each mode and corner, side by side
+flat-timing:
+	@mkdir -p build/checks/flat_timing
+	@status=0; \
+	for corner in SS FF; do for mode in func shift; do \
+	    ( CORNER=$$corner MODE=$$mode THREADS=2 TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	      TOP_SPEF=build/fafnir_cpr/routed_$$corner.spef TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	      TILE_SPEF=build/fafnir_tile/views/fafnir_tile_final_$$corner.spef \
+	      REPORT=build/checks/flat_timing/$${mode}_$$corner.txt \
+	      timeout 3600 sta -exit scripts/flat_timing.tcl > build/checks/flat_timing/$${mode}_$$corner.log 2>&1 ) & \
+	done; done; \
+	for job in 1 2 3 4; do wait -n || status=1; done; \
+	grep -h -E '^(pass|FAIL|flat timing)' build/checks/flat_timing/*.log; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Whole sign-off of every level, to GDS
+# ------------------------------------------------------------------
+# Every step runs, and make fails at the end if any step failed.
+signoff:
+	@status=0; \
+	$(MAKE) tile-final tile-final-views top-final || status=1; \
+	$(SIGNOFF) run signoff/fafnir_tile.toml --out build/signoff/fafnir_tile || status=1; \
+	$(SIGNOFF) run signoff/fafnir_cpr.toml --out build/signoff/fafnir_cpr || status=1; \
+	$(MAKE) four-state scan-shift flat-timing || status=1; \
+	$(MAKE) level-targets TILE_TARGET_ODB=build/fafnir_tile/final.odb TOP_TARGET_ODB=build/fafnir_cpr/final.odb || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration

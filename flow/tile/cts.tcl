@@ -1,0 +1,223 @@
+# ------------------------------------------------------------------
+# cts.tcl   Tile clock tree, setup and hold repair
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+set out_dir $::env(TILE_BUILD)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set step $::env(CTS_STEP)
+
+# Location of a pin's instance in microns.
+proc pin_location {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getOrigin] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Buffers each load of an input port that misses hold, since the hold
+# repair leaves nets that a port drives alone, and a buffer shared by
+# two loads delays both by what the shorter path needs. Then repairs
+# hold in this session's corner.
+proc repair_hold {margin} {
+    estimate_parasitics -placement
+    set count 0
+    foreach port [all_inputs -no_clocks] {
+        set net [get_nets -quiet [get_full_name $port]]
+        if {![llength $net]} continue
+        set short {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $load slack_min] < 0} { lappend short $load }
+        }
+        foreach load $short {
+            while {[llength [get_cells -quiet hold_port_$count]]} { incr count }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+                -buffer_name hold_port_$count -net_name hold_port_net_$count
+        }
+    }
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $margin
+    detailed_placement
+    check_placement -verbose
+    global_connect
+}
+
+# ------------------------------------------------------------------
+# Tree and setup repair at the slow corner
+# ------------------------------------------------------------------
+
+if {$step eq "tree"} {
+    read_db $out_dir/placed.odb
+    source flow/common/openroad.tcl
+    source flow/common/design_setup.tcl
+    read_checked_sdc $::env(CLOCK_SDC)
+    set_routing_layers -signal M2-M5 -clock M4-M5
+
+    # The tree is built to the clock slew limit at the slow corner, so
+    # that the typical corner keeps a margin under it. SLVT buffers take
+    # about 25 ps off the insertion delay, which every port budget loses
+    # twice over to the 5% derates.
+    set clock_slew_limit  60
+    set clock_root_buffer BUFx12f_ASAP7_75t_SL
+    set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    set_max_transition $clock_slew_limit -clock_path [get_clocks clk]
+    clock_tree_synthesis \
+        -root_buf $clock_root_buffer \
+        -buf_list $clock_buffers \
+        -sink_clustering_enable \
+        -repair_clock_nets
+    estimate_parasitics -placement
+
+    # The tree hangs some free registers straight on an upper branch that
+    # runs most of the tile's width, which breaks the slew limit at its
+    # far end. Those sinks get a leaf buffer of their own.
+    set reach 20.0
+    set leaf_buffer BUFx8_ASAP7_75t_SL
+    set split_nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+        set net [get_nets -of_objects $pin]
+        if {[get_full_name $net] in $split_nets} continue
+        lappend split_nets [get_full_name $net]
+        lassign [pin_location $pin] far_x far_y
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [pin_location $load] x y
+            if {abs($x - $far_x) + abs($y - $far_y) > $reach} continue
+            lappend loads $load
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $loads]
+        insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
+            -buffer_name clkbuf_split_[llength $split_nets] -net_name clk_split_[llength $split_nets] \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    puts "cts: [llength $split_nets] clock nets split for slew"
+    detailed_placement
+    global_connect
+
+    # The budgets count from the mean register arrival, which exists
+    # only once the tree is built, so the constraints are read again.
+    set clock_tree_built 1
+    estimate_parasitics -placement
+    read_checked_sdc $::env(CLOCK_SDC)
+
+    # The input port budgets leave a narrow window between setup at the
+    # slow corner and hold at the fast one, which only a register near
+    # the mean arrival can meet. Input registers that are clocked late
+    # therefore move one level up the tree, onto the input net of their
+    # leaf buffer, where that buffer's driver is near and has few such
+    # extra loads. A move that breaks the clock slew limit is undone.
+    set port_skew   3.0
+    set move_reach  15.0
+    set move_limit  4
+    set mean [mean_clock_arrival clk]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    tee -quiet -variable input_paths [list report_checks -from [all_inputs -no_clocks] \
+        -group_path_count 100000 -endpoint_path_count 1 -format end]
+    set moves {}
+    set added {}
+    foreach line [split $input_paths "\n"] {
+        if {![regexp {^(\S+)/D\s} $line -> name]} continue
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {![llength $clock_pin]} continue
+        set latency [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
+        if {$latency < $mean + $port_skew} continue
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set leaf_net [$iterm getNet]
+        set leaf [[$leaf_net getFirstOutput] getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        set parent [[$leaf findITerm A] getNet]
+        set driver [[$parent getFirstOutput] getInst]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getOrigin] driver_x driver_y
+        lassign [[$iterm getInst] getOrigin] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $move_reach} continue
+        if {[dict exists $added [$parent getName]] && [dict get $added [$parent getName]] >= $move_limit} continue
+        dict incr added [$parent getName]
+        $iterm disconnect
+        $iterm connect $parent
+        lappend moves [list $clock_pin $iterm $leaf_net]
+    }
+    estimate_parasitics -placement
+    set undone 0
+    foreach move $moves {
+        lassign $move clock_pin iterm leaf_net
+        if {[get_property $clock_pin slew_max] <= $clock_slew_limit} continue
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr undone
+    }
+    puts "cts: [expr {[llength $moves] - $undone}] input registers moved up the tree, $undone moves undone"
+    estimate_parasitics -placement
+
+    set setup_margin 10
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement
+    global_connect
+
+    # Clock reports
+    estimate_parasitics -placement
+    set clock_report $report_dir/cts_clock.txt
+    set slowest 0.0
+    set slowest_pin ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $slowest} { set slowest $slew; set slowest_pin [get_full_name $pin] }
+    }
+    set latency [mean_clock_arrival clk]
+    tee -quiet -file $clock_report [list report_clock_skew -setup -digits 1]
+    tee -quiet -append -file $clock_report [list report_clock_skew -hold -digits 1]
+    tee -quiet -append -file $clock_report [list report_clock_latency -digits 1]
+    tee -quiet -append -file $clock_report [list report_cts]
+    set summary [open $clock_report a]
+    puts $summary [format "mean clock arrival at the registers  %.1f ps" $latency]
+    puts $summary [format "worst clock pin slew (SS)            %.1f ps at %s" $slowest $slowest_pin]
+    close $summary
+
+    write_db $out_dir/cts_slow.odb
+}
+
+# ------------------------------------------------------------------
+# Hold repair at the fast corner alone
+# ------------------------------------------------------------------
+
+# Hold is repaired at the fast corner only. A buffer there is about 2.5
+# times slower at the slow corner, where the same paths need less, so
+# repair at the slow corner first only over-buffers. A session with both
+# corners loaded stopped after a few buffers.
+if {$step eq "hold"} {
+    read_db $out_dir/cts_slow.odb
+    source flow/common/openroad.tcl
+    source flow/common/design_setup.tcl
+    set_routing_layers -signal M2-M5 -clock M4-M5
+    set clock_tree_built 1
+    estimate_parasitics -placement
+    read_checked_sdc $::env(CLOCK_SDC)
+    repair_hold 2
+    write_db $out_dir/cts.odb
+}
+
+# ------------------------------------------------------------------
+# Timing check, one corner alone
+# ------------------------------------------------------------------
+
+if {$step eq "check"} {
+    read_db $out_dir/cts.odb
+    source flow/common/openroad.tcl
+    source flow/common/design_setup.tcl
+    set clock_tree_built 1
+    estimate_parasitics -placement
+    read_checked_sdc $::env(CLOCK_SDC)
+    estimate_parasitics -placement
+    set check_report $report_dir/cts_check_$corner.txt
+    tee -quiet -file $check_report [list report_worst_slack -max -digits 1]
+    tee -quiet -append -file $check_report [list report_worst_slack -min -digits 1]
+    tee -quiet -append -file $check_report [list report_tns -digits 1]
+    tee -quiet -append -file $check_report [list report_checks -path_delay max -group_path_count 10 -digits 1]
+    tee -quiet -append -file $check_report [list report_checks -path_delay min -group_path_count 10 -digits 1]
+}
