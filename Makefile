@@ -80,15 +80,16 @@ FLAT_TILE_NETLIST ?= build/fafnir_tile/views/fafnir_tile_final.v
 # One sta session for each mode and corner, side by side
 flat-timing:
 	@mkdir -p build/checks/flat_timing
-	@status=0; \
+	@status=0; pids=""; \
 	for corner in SS FF; do for mode in func shift; do \
 	    ( CORNER=$$corner MODE=$$mode THREADS=2 TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	      TOP_SPEF=build/fafnir_cpr/routed_$$corner.spef TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	      TILE_SPEF=build/fafnir_tile/views/fafnir_tile_final_$$corner.spef \
 	      REPORT=build/checks/flat_timing/$${mode}_$$corner.txt \
 	      timeout 3600 sta -exit scripts/flat_timing.tcl > build/checks/flat_timing/$${mode}_$$corner.log 2>&1 ) & \
+	    pids="$$pids $$!"; \
 	done; done; \
-	for job in 1 2 3 4; do wait -n || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h -E '^(pass|FAIL|flat timing)' build/checks/flat_timing/*.log; \
 	exit $$status
 
@@ -102,7 +103,8 @@ signoff:
 	$(SIGNOFF) run signoff/fafnir_tile.toml --out build/signoff/fafnir_tile || status=1; \
 	$(SIGNOFF) run signoff/fafnir_cpr.toml --out build/signoff/fafnir_cpr || status=1; \
 	$(MAKE) four-state scan-shift flat-timing || status=1; \
-	$(MAKE) level-targets TILE_TARGET_ODB=build/fafnir_tile/final.odb TOP_TARGET_ODB=build/fafnir_cpr/final.odb || status=1; \
+	$(MAKE) level-targets || status=1; \
+	JUDGE_UTIL=0 $(MAKE) level-targets TILE_TARGET_ODB=build/fafnir_tile/final.odb TOP_TARGET_ODB=build/fafnir_cpr/final.odb || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

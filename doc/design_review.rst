@@ -61,9 +61,10 @@ testbench (Fafnir-CPR verification, section 2).
        every tile clock pin, the top's register groups balanced to the
        tiles' insertion delay, and a spread of at most 30 ps at SS and
        FF.
-     - Clock skew and insertion across both levels and flat timing of
-       the column and wrap hops at SS and FF, in the first full
-       layout pass (not yet run).
+     - Routed top of run ``top-route-3``: spread 30.7 ps at SS, 0.7 ps
+       over the target, and 27.8 ps at FF. The wrap hop misses setup by
+       13.1 ps at SS. Flat timing of the hops across the hierarchy has
+       not yet given a result on a consistent set of netlists.
    * - R5
      - medium
      - A core reset during a snapshot read cleared the core's snapshot
@@ -101,8 +102,11 @@ testbench (Fafnir-CPR verification, section 2).
        gave about 2.4% static drop, over the whole 2% budget.
      - The budget is 0.3% in the tile and 1.7% at the top, and each
        bump is modeled by points along the straps under its pad.
-     - Static IR drop at both levels with the stated feed points, in the
-       first full layout pass (not yet run).
+     - Static IR drop with the bump array modeled on M9: 0.48% at the
+       top (run ``top-route-3``), within its share. The tile has 1.35%
+       (run ``tile-w5-r2``), over its 0.3%, because its rails carry the
+       current between M5 strap pairs 10.8 um apart. That grid must be
+       made denser.
    * - R9
      - low
      - At 0.1 um2 a cell the tile was planned at 152 x 30 um, but about

@@ -437,3 +437,75 @@ leakage at TT            72.5 uW          9.2 uW           recorded
 
 These are figures of the first closure at placement, before the clock
 trees and hold repair, and before any leakage recovery.
+
+11. Routed tile
+===============
+
+The tile's clock tree is built from the ``clk`` pin at the middle of
+its north edge to the slew limit at SS, with hold repaired at FF alone.
+The tile routes on M2 to M5, with a hold round at FF and a setup round
+at SS on extracted parasitics after detailed routing, then fill, GDS
+and the views of each corner in a session of its own. The figures of
+run ``tile-w5-r2`` are given in the table below (run records "Tile
+clock tree and hold repair" and "Tile routing, repair after routing and
+sign-off"). That run was made on the netlist from
+before synthesis ran without FSM extraction, and it has not been
+repeated on the netlist of run ``tile-w5-p6``.
+
+========================================  ==============================
+Figure                                    tile-w5-r2
+========================================  ==============================
+setup WNS at SS, routed                   -16.8 ps (22 column inputs)
+setup TNS at SS                           -139.0 ps
+output setup at SS                        -5.0 ps (2 column outputs)
+hold at SS and FF                         +6.9 ps, +2.4 ps
+clock insertion at SS, TT and FF          200, 150, 124 ps
+port register skew at SS, TT and FF       20.7, 18.2, 22.3 ps
+global route overflow                     0
+DRC after detailed routing                0
+static IR drop                            1.35% VDD, 1.16% VSS
+cells, taps and fill aside                31,810
+SLVT and RVT shares                       24.0%, 62.5%
+leakage at TT                             99.2 uW
+========================================  ==============================
+
+The column inputs miss setup because their budget of 720 ps with a
+minimum of 0 ps leaves a window that setup at SS and hold at FF cannot
+both meet once the tree is built. The IR drop is four times the tile's
+share, because the M1 and M2 rails carry the current between M5 strap
+pairs 10.8 um apart. Both are open items in the sign-off pending list.
+
+12. Routed top
+==============
+
+The top's clock tree is built by hand from the north pin: a trunk down
+the column centre to the channel between tiles 7 and 8 and branches in
+the channels, with nine buffers and equal wire to every tile pin. The
+top's own registers are balanced to the tile pins plus the tiles'
+insertion from their views, and ``cfg_clk`` stays in the top strip. The
+tile pitch is 47.52 um (a channel of 9.72 um), so that every tile's
+side pins fall on the top's M4 tracks, and the die is 197.370 x
+775.980 um. Global routing assigns layers by resistance, so the column
+nets end on M7. The figures of run ``top-route-3`` are given in the
+table below (run records "Top clock tree on the routed tile's views" and "Top
+routing on the wider tile pitch"). It holds the routed tile of an earlier run than
+``tile-w5-r2``.
+
+========================================  ==============================
+Figure                                    top-route-3
+========================================  ==============================
+setup WNS at SS, routed                   -13.1 ps (one wrap hop path)
+setup WNS at TT and FF                    +143 ps, +203 ps
+hold at SS and FF                         +28.0 ps, +3.0 ps
+clock spread at SS and FF                 30.7 ps, 27.8 ps
+insertion at the tile pins, SS            316 to 339 ps
+global route overflow                     0
+DRC after detailed routing                0
+static IR drop                            0.48%
+cells beside the tiles, taps and fill     8,049
+SLVT and RVT shares                       7.8%, 69.1%
+leakage at TT, tiles aside                15.6 uW
+========================================  ==============================
+
+The routed clock spread is 0.7 ps over the 30 ps target at SS, because
+the tree was balanced on placement wire estimates.

@@ -41,6 +41,8 @@ top-p6        placement    -3.5        -3.5        .          .         .    .  
 top-p7        placement    -3.5        -3.5        .          .         .    .             Top placement
 top-p8        placement    -21.8       -67.2       .          .         .    .             Top placement
 top-p9        placement    -7.5        -7.5        .          .         .    .             Top placement
+tile-w5-r2    routed       -16.8       -139.0      +2.4 FF    0         0    .             Tile routing
+top-route-3   routed       -13.1       -13.1       +3.0 FF    0         0    .             Top routing
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -48,7 +50,13 @@ The tile's worst setup slack at placement is +9.8 ps in runs
 +9.1 ps in ``tile-w5-p5`` and +10.3 ps in ``tile-w5-p6``. Run
 ``tile-w5-p4`` has the narrowed imaginary ports, ``tile-w5-p5`` holds
 ``scan_en`` at 0 in the functional mode, and ``tile-w5-p6`` is
-synthesized without FSM extraction. Hold is not given for the top, whose clock is ideal
+synthesized without FSM extraction. The routed runs are given in the
+records "Tile clock tree and hold repair", "Tile routing, repair after
+routing and sign-off", "Top clock tree on the placed tile's views",
+"Top clock tree on the routed tile's views" and "Top routing on the
+wider tile pitch". Run ``tile-w5-r2`` was routed from the netlist of
+run ``tile-w5-p5``, and run ``top-route-3`` holds an earlier routed
+tile. Their hold is the worst of SS and FF, at FF in both. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
 given, because its core is mostly the tiles and channels.
@@ -75,4 +83,6 @@ early-4       early, top                 PARTIAL, every judged item passed (``to
 four-state-1  four-state simulation      412 unknown control outputs (``tile-w5-p5``)
 four-state-2  four-state simulation      0 unknown control outputs (``tile-w5-p6``)
 scan-shift-1  scan shift simulation      every chain of the tile and top shifts its length
+tile-full-2   whole, tile                FAIL: slack, ir, rtl, gatesim, record (``tile-w5-r2``)
+top-full-1    whole, top                 FAIL: gatesim, structure, crossings, slack, electrical, levels, record
 ============  =========================  ===========================================

@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $size}]
         continue
     }
-    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    if {[string match TAPCELL* $name]} {
         set tap_area [expr {$tap_area + $size}]
         continue
     }
@@ -72,8 +73,9 @@ if {$counted == 0} {
 # ------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------
-# The tile is held to the 58% of the plan. The top's core is mostly the
-# tile column and its channels, so its figure is printed only.
+# The tile is held to the 58% of the plan at placement. The top's core
+# is mostly the tile column and its channels, so its figure is printed
+# only, and so is the tile's on a later database (JUDGE_UTIL=0).
 set core_area [area [$block getCoreArea]]
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * ($cell_area + $tap_area) / $free_area}]
@@ -81,10 +83,14 @@ set target    58.0
 set tolerance 2.0
 if {[info exists ::env(TARGET_UTIL)]} { set target $::env(TARGET_UTIL) }
 set line [format "utilization %.1f%% of %.1f um2 outside macros" $utilization $free_area]
-if {$level eq "tile"} {
-    judge [expr {abs($utilization - $target) <= $tolerance}] "$line, target $target +/- $tolerance"
-} else {
+set judge_utilization 1
+if {[info exists ::env(JUDGE_UTIL)]} { set judge_utilization $::env(JUDGE_UTIL) }
+if {$level ne "tile"} {
     puts "note  $line, no target at the top"
+} elseif {!$judge_utilization} {
+    puts "note  $line, not judged, because the target holds at placement"
+} else {
+    judge [expr {abs($utilization - $target) <= $tolerance}] "$line, target $target +/- $tolerance"
 }
 
 # ------------------------------------------------------------------
