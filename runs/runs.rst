@@ -85,4 +85,5 @@ four-state-2  four-state simulation      0 unknown control outputs (``tile-w5-p6
 scan-shift-1  scan shift simulation      every chain of the tile and top shifts its length
 tile-full-2   whole, tile                FAIL: slack, ir, rtl, gatesim, record (``tile-w5-r2``)
 top-full-1    whole, top                 FAIL: gatesim, structure, crossings, slack, electrical, levels, record
+flat-1        flat timing, both levels   wrap hop -95.2 ps at SS, boundary hold -17.3 ps at FF
 ============  =========================  ===========================================

@@ -72,7 +72,7 @@ puts $handle "Flat timing, mode $mode, corner $corner"
 set misses 0
 dict for {label arguments} $groups {
     foreach side {max min} {
-        set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$arguments]
+        set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$arguments]
         if {![llength $paths]} {
             puts "FAIL  $label ($side): no path"
             incr misses
