@@ -8,7 +8,7 @@ Fafnir-CPR integration notes
 Fafnir-CPR is hardened as one block, ``fafnir_cpr``, which contains
 sixteen copies of the hardened tile ``fafnir_tile`` in one column. The
 DSP holds two instances, one for each polarization. The block is
-197.370 x 751.140 um in run ``top-p9``. It is placed with the equalizer at
+197.370 x 775.980 um in run ``top-route-3``. It is placed with the equalizer at
 its west edge and the FEC decoder at its east edge, and the control
 port, clocks, resets and scan pins on its north edge.
 
@@ -29,8 +29,10 @@ arrival at the block's port registers, not from the ``clk`` pin. The
 chip's clock tree must therefore reach the equalizer's launching
 registers and the FEC decoder's capturing registers at that same mean
 arrival. The block's insertion delay from its ``clk`` pin to that
-arrival is given by the final timing views at SS and FF. It is not
-measured yet, because the block's clock tree is not built. A chip tree
+arrival is given by the final timing views at SS and FF. In run
+``top-route-3`` the mean arrival at the port registers is 486 ps at SS
+and 341 ps at FF, and it will move when the block is routed again. A
+chip tree
 that reaches the neighbors earlier than the block's registers takes the
 difference out of the FEC output budget, and one that reaches them later
 takes it out of the equalizer input budget and adds it to the hold
@@ -68,8 +70,8 @@ times it as a constant.
 The block routes signals on M2 to M7 and carries power on M8 and M9.
 The tiles use M1 to M5 only. The hand-off views (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF and the SDC of each mode) are built by the
-Makefile. Views of the placed tile and top exist today. Routed views do
-not exist yet.
+Makefile. Routed views of both levels exist from runs that are not
+signed off.
 
 The static IR drop limit of 2% per rail is shared as 0.3% in the tile
 and 1.7% at the top. The chip's bump array feeds the block on M9.
