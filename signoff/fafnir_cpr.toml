@@ -54,6 +54,23 @@ modes     = ["func"]
 output_ns = [0.0, 0.050]
 
 # ------------------------------------------------------------------
+# Register port bits without a register
+# ------------------------------------------------------------------
+
+# No register returns a one in these read bits, because the ID value
+# has zeros there and every other register is 16 bits or less wide.
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "read data bits that every register returns as zero"
+
+# COMMAND takes bits 1 and 0, and no other register can be written.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "write data bits that no register takes"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 
