@@ -86,4 +86,6 @@ scan-shift-1  scan shift simulation      every chain of the tile and top shifts 
 tile-full-2   whole, tile                FAIL: slack, ir, rtl, gatesim, record (``tile-w5-r2``)
 top-full-1    whole, top                 FAIL: gatesim, structure, crossings, slack, electrical, levels, record
 flat-1        flat timing, both levels   wrap hop -95.2 ps at SS, boundary hold -17.3 ps at FF
+top-struct-1  structure, crossings, top  both pass on the final netlist of ``top-route-3``
+gatesim-2     gatesim, top and tile      24 of 24 runs pass at each level, tile from ``tile-w5-p6`` synthesis
 ============  =========================  ===========================================
