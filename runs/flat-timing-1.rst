@@ -32,7 +32,7 @@ across the tile boundary, hold        +28.6 ps      -17.3 ps      +28.6 ps      
 column up, setup                      +36.7 ps      +423.0 ps     +9,149 ps     +9,535 ps
 column down, setup                    +251.0 ps     +496.9 ps     +9,363 ps     +9,609 ps
 wrap hop, tile 0 to tile 15, setup    -95.2 ps      +178.6 ps     +9,017 ps     +9,291 ps
-straddle, tile 15 to the top, setup   +88.7 ps      not finished  +9,201 ps     +9,469 ps
+straddle, tile 15 to the top, setup   +88.7 ps      +357.2 ps     +9,201 ps     +9,469 ps
 ====================================  ============  ============  ============  ============
 
 3. Findings
