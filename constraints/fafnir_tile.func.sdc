@@ -44,18 +44,35 @@ set_input_delay  {*}$outside -min 0   [get_ports sym_in*]
 set_output_delay {*}$outside -max 440 [get_ports sym_out*]
 set_output_delay {*}$outside -min 0   [get_ports sym_out*]
 
-# Neighbor inputs from the tile or top strip above, and the tile_last
-# strap from its tie cell in the channel
-set_input_delay  {*}$outside -max 200 [get_ports {north_in_* tile_last}]
-set_input_delay  {*}$outside -min 0   [get_ports {north_in_* tile_last}]
+# Tile to tile ports share the hold window: every column, wrap and
+# neighbor output holds its data at least 40 ps past the mean register
+# clock (output -min -40), so every column, wrap and neighbor input may
+# count on that much (input -min 40). The channel wire between the two
+# pins only adds to it. The top times these hops on the tile views.
+set tile_outputs [get_ports {north_out_* south_out_* up_*}]
 
-# Column inputs and the reset register
-set_input_delay  {*}$outside -max 720 [get_ports {south_in_* down_quadrant* rst_n}]
-set_input_delay  {*}$outside -min 0   [get_ports {south_in_* down_quadrant* rst_n}]
+# Neighbor inputs from the tile or top strip above
+set_input_delay  {*}$outside -max 200 [get_ports north_in_*]
+set_input_delay  {*}$outside -min 40  [get_ports north_in_*]
 
-# Column outputs
-set_output_delay {*}$outside -max 720 [get_ports {north_out_* south_out_* up_*}]
-set_output_delay {*}$outside -min 0   [get_ports {north_out_* south_out_* up_*}]
+# The tile_last strap from its tie cell in the channel
+set_input_delay  {*}$outside -max 200 [get_ports tile_last]
+set_input_delay  {*}$outside -min 0   [get_ports tile_last]
+
+# Column and wrap inputs
+set_input_delay  {*}$outside -max 720 [get_ports {south_in_* down_quadrant*}]
+set_input_delay  {*}$outside -min 40  [get_ports {south_in_* down_quadrant*}]
+
+# The per-tile reset register in the channel is a register of the top
+# on the same balanced tree, and its output holds 40 ps past the mean
+# clock as the tile outputs do. The top's hold check on the tile views
+# and the flat timing hold it to that.
+set_input_delay  {*}$outside -max 720 [get_ports rst_n]
+set_input_delay  {*}$outside -min 40  [get_ports rst_n]
+
+# Column, wrap and neighbor outputs
+set_output_delay {*}$outside -max 720 $tile_outputs
+set_output_delay {*}$outside -min -40 $tile_outputs
 
 # Scan chain joins between neighbor tiles, split evenly
 set_input_delay  {*}$outside -max 450 [get_ports scan_in*]

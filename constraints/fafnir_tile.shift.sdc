@@ -39,8 +39,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set timed_inputs [get_ports {rst_n tile_last valid_in sym_in* north_in_* south_in_* down_quadrant* scan_en scan_in*}]
+set timed_inputs [get_ports {tile_last valid_in sym_in* scan_en scan_in*}]
 set_input_delay  {*}$outside -max 2000 $timed_inputs
 set_input_delay  {*}$outside -min 0    $timed_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# Tile to tile ports, and the reset from the top's per-tile register,
+# share the hold window as in the functional mode: each output holds
+# its data 40 ps past the mean clock, and each input counts on it.
+set tile_inputs  [get_ports {north_in_* south_in_* down_quadrant* rst_n}]
+set tile_outputs [get_ports {north_out_* south_out_* up_*}]
+set_input_delay  {*}$outside -max 2000 $tile_inputs
+set_input_delay  {*}$outside -min 40   $tile_inputs
+set_output_delay {*}$outside -min -40  $tile_outputs

@@ -116,15 +116,18 @@ output register            199.0
 
 The grid has M1 and M2 rails of 0.018 um on every row boundary, joined
 to each other and to M5 straps. The straps are 0.12 um wide, in
-VSS and VDD pairs 0.072 um apart, at a pitch of 10.8 um from an offset
-of 2.7 um. The straps are the supply pins of the tile, and the top
+VSS and VDD pairs 0.072 um apart, at a pitch of 2.7 um from an offset
+of 1.35 um. The straps are the supply pins of the tile, and the top
 drops M6 onto them. Nothing of the tile is above M5.
 
-The tile's share of the static drop is 0.3% of 0.7 V, or 2.1 mV. At
-1.4 W/mm2 the tile draws about 16 mA, or 0.54 uA per um of rail. With
-M1 and M2 in parallel (about 28 ohm/um) and straps of one net 10.8 um
-apart, the rail drop midway between straps is i r p^2 / 8 = 0.22 mV,
-which leaves most of the share to the vias and the straps.
+The tile's share of the static drop is 0.3% of 0.7 V, or 2.1 mV. The
+first routed tile had pairs every 10.8 um and dropped 1.35% (run
+``tile-w5-r2``): 3.5 mV beside a pair, in the M2 to M5 via stacks and
+the rails next to them, and 9.4 mV between pairs and at the east edge,
+8 um past the last pair. The via drop falls with the pitch and the rail
+drop with its square, so pairs every 2.7 um give an estimate of 0.9 mV
+and 0.4 mV, 0.18% in all. The pairs take about a fifth of the M5
+tracks, where global routing used 2% of them.
 
 3. Tile pins
 ============
@@ -185,16 +188,31 @@ Ports                                                           Dir  Max ps     
 ==============================================================  ===  =========  =======  ========
 ``sym_in``                                                      in   400        0        463
 ``sym_out``                                                     out  440        0        423
-``north_in_re/im/phi/sign``, ``tile_last``                      in   200        0        663
-``south_in_re/im``, ``down_quadrant``, ``rst_n``                in   720        0        143
-``north_out_re/im``, ``south_out_re/im/phi/sign``, ``up_*``     out  720        0        143
+``north_in_re/im/phi/sign``                                     in   200        40       663
+``tile_last``                                                   in   200        0        663
+``south_in_re/im``, ``down_quadrant``, ``rst_n``                in   720        40       143
+``north_out_re/im``, ``south_out_re/im/phi/sign``, ``up_*``     out  720        -40      143
 ``valid_in``                                                    in   600        0        263
 ``scan_en``                                                     in   400        0        463
 ``scan_in``                                                     in   450        0        413
 ``scan_out``                                                    out  450        0        413
 ==============================================================  ===  =========  =======  ========
 
-In the scan shift mode every port has 2,000 ps of a 10,000 ps period.
+A minimum of -40 ps on an output means that the tile holds the output
+at least 40 ps past the mean clock arrival, and the inputs from a
+neighbor tile, from the column and from the top's per-tile reset
+register count on those 40 ps. Without them the hold window of a
+column input closed: with a minimum of 0 ps, hold repair at FF put up
+to six buffers on each column input, and the same inputs then missed
+setup at SS by up to 50.9 ps after routing (run ``tile-w5-r3``, run
+record "Tile routing, repair after routing and sign-off"). The outputs
+held 72 ps or more past the mean clock at FF in that run, so the
+guarantee costs the outputs nothing. The same held for ``rst_n``, whose
+input took five hold buffers and missed setup by 43.9 ps after the
+clock tree of run ``tile-w5-r4`` until it shared the window.
+
+In the scan shift mode every port has 2,000 ps of a 10,000 ps period,
+with the same minimum figures on the tile to tile ports.
 ``scan_en`` is held at 0 by case analysis in the functional mode and
 left free in the shift mode, so its edges into the scan flops and the
 clock gates are timed at the shift period. In both modes the port

@@ -62,7 +62,9 @@ north to south and return to the north edge, chain 4 holds the top's
 core registers and chain 5 its configuration registers, so no chain
 mixes clocks. Shift runs at 100 MHz on both clocks with ``scan_en``
 high. ``scan_en`` must be low in functional operation, where the block
-times it as a constant.
+times it as a constant. In that mode the block bounds ``scan_out`` by
+one core period from its registers with nothing left outside, so the
+chip's test logic must sample ``scan_out`` only in the shift mode.
 
 5. Physical views
 =================

@@ -15,6 +15,7 @@ tile-final-views: $(TILE_BUILD)/views/fafnir_tile_final.lef $(TILE_BUILD)/views/
 
 $(eval $(call tile_stamp,cts,flow/tile/cts.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/placed.odb))
 $(eval $(call tile_stamp,route,flow/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/cts.odb))
+$(eval $(call tile_stamp,route_eco,flow/tile/route_eco.tcl flow/tile/route.tcl flow/common/eco_route.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/routed_first.odb))
 $(eval $(call tile_stamp,finish,flow/tile/finish.tcl flow/tile/stream.py $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/routed.odb))
 $(eval $(call tile_stamp,final_views,flow/tile/views_final.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_FINAL).odb))
 
@@ -37,18 +38,20 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/stamps/cts.sha256
 # ------------------------------------------------------------------
 
 # Detailed routing starts only if global routing ends without overflow,
-# since global_route stops the session otherwise. Hold at the fast corner
-# and then setup at the slow one are repaired on extracted parasitics, and
-# both corners are checked.
-$(TILE_BUILD)/routed.odb: $(TILE_BUILD)/stamps/route.sha256
+# since global_route stops the session otherwise.
+$(TILE_BUILD)/routed_first.odb: $(TILE_BUILD)/stamps/route.sha256
 	$(call tile_run,route,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=route CORNER=SS)
-	$(call tile_run,route_extract_ff,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=check ROUTE_DB=routed_first CORNER=FF)
-	$(call tile_run,route_eco_ff,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=eco CORNER=FF)
-	$(call tile_run,route_extract_ss,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=check ROUTE_DB=routed_hold CORNER=SS)
-	$(call tile_run,route_eco_ss,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=eco CORNER=SS)
-	$(call tile_run,route_check_ss,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=check ROUTE_DB=routed CORNER=SS)
-	$(call tile_run,route_check_ff,$(TILE_OPENROAD) flow/tile/route.tcl,ROUTE_STEP=check ROUTE_DB=routed CORNER=FF)
 	@grep -h -A8 'GRT-0096' $(TILE_BUILD)/reports/route_global.txt | grep '^Total'
+
+# Hold at the fast corner and then setup at the slow one are repaired on
+# extracted parasitics, and both corners are checked.
+$(TILE_BUILD)/routed.odb: $(TILE_BUILD)/stamps/route_eco.sha256
+	$(call tile_run,route_extract_ff,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=routed_first CORNER=FF)
+	$(call tile_run,route_eco_ff,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=eco CORNER=FF)
+	$(call tile_run,route_extract_ss,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=routed_hold CORNER=SS)
+	$(call tile_run,route_eco_ss,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=eco CORNER=SS)
+	$(call tile_run,route_check_ss,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=routed CORNER=SS)
+	$(call tile_run,route_check_ff,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=routed CORNER=FF)
 	@grep 'Number of violations' $(TILE_BUILD)/logs/route_eco_ss.log | tail -n 1
 	@grep -H -E '^(tns|worst slack)' $(TILE_BUILD)/reports/routed_timing_SS.txt $(TILE_BUILD)/reports/routed_timing_FF.txt
 

@@ -40,18 +40,19 @@ sdc  = ["constraints/fafnir_cpr.shift.sdc"]
 # Scan ports in the functional mode
 # ------------------------------------------------------------------
 
-# They carry nothing in this mode. A nominal 50 ps leaves the block
-# nearly the whole core period for the chain's way from tile 15 back to
-# the north edge.
+# They carry nothing in this mode. A nominal 50 ps outside leaves the
+# scan inputs nearly the whole core period inside the block.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.050]
 
+# The chip samples scan_out only in the shift mode; in this mode the
+# outputs are bounded by one core period with nothing outside.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.050]
+output_ns = [0.0, 0.0]
 
 # ------------------------------------------------------------------
 # Register port bits without a register

@@ -37,17 +37,36 @@ name      = ["sym_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.440]
 
-# Neighbor inputs across one channel, and the strap from its tie cell
+# Tile to tile inputs count on the 40 ps that every tile to tile
+# output holds its data past the mean clock (output -min -40 in the
+# tile SDC), in both modes.
 [[timing.port]]
-name      = ["north_in_*", "tile_last"]
+name      = ["north_in_*"]
+modes     = ["func"]
+input_ns  = [0.040, 0.200]
+
+[[timing.port]]
+name      = ["south_in_*", "down_quadrant*"]
+modes     = ["func"]
+input_ns  = [0.040, 0.720]
+
+# The per-tile reset register is a top register on the same tree,
+# whose output holds its data as long.
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.040, 0.720]
+
+[[timing.port]]
+name      = ["north_in_*", "south_in_*", "down_quadrant*", "rst_n"]
+modes     = ["shift"]
+input_ns  = [0.040, 2.0]
+
+# The strap from its tie cell
+[[timing.port]]
+name      = ["tile_last"]
 modes     = ["func"]
 input_ns  = [0.0, 0.200]
-
-# Column and wrap inputs, and the per-tile reset register
-[[timing.port]]
-name      = ["south_in_*", "down_quadrant*", "rst_n"]
-modes     = ["func"]
-input_ns  = [0.0, 0.720]
 
 # Column, wrap and neighbor outputs
 [[timing.port]]
@@ -91,6 +110,19 @@ output_ns = [0.0, 2.0]
 name      = ["*"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ------------------------------------------------------------------
+# Registers that synthesis removed
+# ------------------------------------------------------------------
+
+# Bit 0 of the arctangent's angle is the same in every block: each
+# stage adds or subtracts two table angles, and the parity of a sum
+# does not depend on the signs. Synthesis replaces these registers,
+# which have no reset, by their constant value.
+[[retimed]]
+registers = ["u_arctan.g_stage[10].z_held[0]", "u_arctan.g_stage[11].z_held[0]",
+             "u_arctan.g_stage[12].z_held[0]", "u_arctan.g_stage[13].z_held[0]"]
+reason    = "bit 0 of the angle is constant in every arctangent stage, and synthesis removed its registers"
 
 # ------------------------------------------------------------------
 # Scan

@@ -17,11 +17,14 @@ set tap_distance      25
 # Power grid
 # ------------------------------------------------------------------
 
+# Strap pairs every 2.7 um. The drop along the M1 and M2 rails grows
+# with the square of the strap pitch and that in the via stacks with
+# the pitch; at 10.8 um the tile dropped 1.35% against its 0.3% share.
 set rail_width        0.018
 set strap_width       0.12
 set strap_spacing     0.072
-set strap_pitch       10.8
-set strap_offset      2.7
+set strap_pitch       2.7
+set strap_offset      1.35
 
 # ------------------------------------------------------------------
 # Pins

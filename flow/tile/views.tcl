@@ -15,6 +15,12 @@ source flow/common/design_setup.tcl
 set ::tile_abstract_view 1
 read_checked_sdc $::env(CLOCK_SDC)
 
+# The abstract is written before the session's tree, whose buffers are
+# not legalized and would widen its obstructions past the tile's edge.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/fafnir_tile.lef
+}
+
 # The model's arcs are taken against the clock tree path to each
 # register. The placed tile has no tree yet, and its unbuffered gated
 # clock nets would give about 1.2 ns, so a tree is built in this session
@@ -29,6 +35,3 @@ estimate_parasitics -placement
 write_timing_model -library_name fafnir_tile_[string tolower $corner] -cell_name fafnir_tile \
     $views_dir/fafnir_tile_$corner.lib
 
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/fafnir_tile.lef
-}

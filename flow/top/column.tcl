@@ -2,14 +2,15 @@
 # column.tcl   Tile order in the column by data flow
 # ------------------------------------------------------------------
 
-# Tile k is the one that lane 4k feeds, traced back through any port
-# buffer. Instance names are not trusted for the order.
+# Tile k is the one that lane 4k feeds, traced back through the port
+# buffer and any hold buffers. Instance names are not trusted for the
+# order.
 proc column_tiles {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "fafnir_tile"} continue
         set net [[$inst findITerm {sym_in[0]}] getNet]
-        for {set hop 0} {$hop < 4 && ![llength [$net getBTerms]]} {incr hop} {
+        for {set hop 0} {$hop < 16 && ![llength [$net getBTerms]]} {incr hop} {
             set driver {}
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

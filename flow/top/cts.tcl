@@ -242,72 +242,7 @@ if {$step eq "balance"} {
     set block [ord::get_db_block]
     set tiles [column_tiles]
 
-    set tap_registers {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
-        dict set tap_registers $inst [clock_sinks $inst]
-    }
-
-    proc mean_arrival {names} {
-        set sum 0.0
-        foreach name $names { set sum [expr {$sum + [arrival [get_pins $name/CLK]]}] }
-        return [expr {$sum / [llength $names]}]
-    }
-
-    # Equal wire does not give equal delay here, because the leaves on
-    # the long side of a group share its upper wire. Each early leaf,
-    # the earliest first, takes the weakest size that brings its tile
-    # pin nearer the latest one.
-    set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
-    set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
-    set times [lmap pin $tile_pins { arrival $pin }]
-    set latest [tcl::mathfunc::max {*}$times]
-    set order {}
-    for {set k 0} {$k < 16} {incr k} {
-        lappend order [list $k [expr {$latest - [lindex $times $k]}]]
-    }
-    foreach entry [lsort -real -decreasing -index 1 $order] {
-        set k [lindex $entry 0]
-        set leaf [get_cells clk_leaf_$k]
-        set error [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
-        set kept [get_property $leaf ref_name]
-        foreach size [lrange $leaf_sizes 1 end] {
-            if {$error < 1.0} break
-            replace_cell $leaf ${size}_ASAP7_75t_SL
-            estimate_parasitics -placement
-            set trial [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
-            if {$trial >= $error} break
-            set error $trial
-            set kept [get_property $leaf ref_name]
-        }
-        replace_cell $leaf $kept
-        estimate_parasitics -placement
-    }
-    set times [lmap pin $tile_pins { arrival $pin }]
-    puts [format "cts: tile clock pins within %.1f ps after leaf sizing" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
-
-    set delay_buffer_cell BUFx4f_ASAP7_75t_SL
-    set delay_step 15.0
-    set insertion [tile_insertion]
-    set added 0
-    for {set round 0} {$round < 40} {incr round} {
-        set late 0
-        set target [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { arrival $pin }]] / 16.0 + $insertion}]
-        dict for {tap names} $tap_registers {
-            if {[mean_arrival $names] + $delay_step / 2 >= $target} continue
-            set net [get_nets [[[$tap findITerm Y] getNet] getName]]
-            lassign [$tap getLocation] x y
-            insert_buffer -buffer_cell $delay_buffer_cell \
-                -load_pins [get_pins -of_objects $net -filter "direction == input"] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name "[$tap getName]_delay" -net_name "[$tap getName]_delay_net"
-            incr added
-            incr late
-        }
-        if {!$late} break
-        estimate_parasitics -placement
-    }
-    puts "cts: $added delay buffers after the register taps"
+    balance_clock {estimate_parasitics -placement}
     detailed_placement
     global_connect
     estimate_parasitics -placement

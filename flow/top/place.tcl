@@ -21,6 +21,14 @@ file mkdir $build/reports
 # ------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# buffer_ports skips an input under case analysis, so scan_en, held at
+# 0 in the functional mode, gets its port buffer by hand.
+set scan_en_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+set scan_en_loads [get_pins -of_objects $scan_en_net -filter "direction == input"]
+if {![llength $scan_en_loads]} { error "scan_en drives nothing" }
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $scan_en_loads \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
 # Synthesis leaves one tie cell of each kind for the whole netlist, so
 # each load gets its own next to it.
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]

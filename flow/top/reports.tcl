@@ -48,6 +48,174 @@ proc clock_sinks {buffer} {
     return $found
 }
 
+# Mean clock arrival at the named registers' clock pins
+proc mean_arrival {names} {
+    set sum 0.0
+    foreach name $names { set sum [expr {$sum + [arrival [get_pins $name/CLK]]}] }
+    return [expr {$sum / [llength $names]}]
+}
+
+# Balances the column tree on the session's parasitics: each early tile
+# leaf takes the weakest size that brings its tile pin nearer the latest
+# one, and each register tap then gets delay buffers until its registers
+# are within half a buffer of the tile registers' mean arrival (tile pin
+# plus the tile's insertion from its view). The refresh script updates
+# the parasitics after each change: estimates before routing, nothing
+# after it, where the extracted parasitics of the unchanged nets stand.
+proc balance_clock {refresh} {
+    set block [ord::get_db_block]
+    set tiles [column_tiles]
+    set tap_registers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
+        dict set tap_registers $inst [clock_sinks $inst]
+    }
+
+    # Equal wire does not give equal delay here, because the leaves on
+    # the long side of a group share its upper wire. Each early leaf,
+    # the earliest first, takes the weakest size that brings its tile
+    # pin nearer the latest one.
+    set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+    set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
+    set times [lmap pin $tile_pins { arrival $pin }]
+    set latest [tcl::mathfunc::max {*}$times]
+    set order {}
+    for {set k 0} {$k < 16} {incr k} {
+        lappend order [list $k [expr {$latest - [lindex $times $k]}]]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+        set k [lindex $entry 0]
+        set leaf [get_cells clk_leaf_$k]
+        set error [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
+        set kept [get_property $leaf ref_name]
+        set now [lsearch $leaf_sizes [string map {_ASAP7_75t_SL {}} $kept]]
+        foreach size [lrange $leaf_sizes [expr {$now + 1}] end] {
+            if {$error < 1.0} break
+            replace_cell $leaf ${size}_ASAP7_75t_SL
+            uplevel #0 $refresh
+            set trial [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
+            if {$trial >= $error} break
+            set error $trial
+            set kept [get_property $leaf ref_name]
+        }
+        replace_cell $leaf $kept
+        uplevel #0 $refresh
+    }
+    set times [lmap pin $tile_pins { arrival $pin }]
+    puts [format "clock: tile clock pins within %.1f ps after leaf sizing" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+
+    set delay_buffer_cell BUFx4f_ASAP7_75t_SL
+    set delay_step 15.0
+    set insertion [tile_insertion]
+    set added 0
+    for {set round 0} {$round < 40} {incr round} {
+        set late 0
+        set target [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { arrival $pin }]] / 16.0 + $insertion}]
+        dict for {tap names} $tap_registers {
+            if {[mean_arrival $names] + $delay_step / 2 >= $target} continue
+            set net [get_nets [[[$tap findITerm Y] getNet] getName]]
+            lassign [$tap getLocation] x y
+            insert_buffer -buffer_cell $delay_buffer_cell \
+                -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name "[$tap getName]_delay" -net_name "[$tap getName]_delay_net"
+            incr added
+            incr late
+        }
+        if {!$late} break
+        uplevel #0 $refresh
+    }
+    puts "clock: $added delay buffers after the register taps"
+}
+
+# Balances the routed column tree on extracted parasitics, where the
+# tile pins spread more than their placement estimate. The aim is the
+# spread of the effective arrivals: each tile pin plus the tile's
+# insertion from its view, and each top register. While the earliest of
+# them is a tile pin, its leaf takes the size that lifts it and gives
+# the narrowest spread, no more than a picosecond wider than before;
+# while it is a register tap, the tap gets a delay buffer if its group
+# still ends before the latest arrival. The search ends when neither
+# move applies, or after 40 moves.
+proc balance_routed_clock {} {
+    set block [ord::get_db_block]
+    set tiles [column_tiles]
+    set insertion [tile_insertion]
+    set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+    set delay_buffer_cell BUFx4f_ASAP7_75t_SL
+    set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
+        set names [clock_sinks $inst]
+        if {[llength $names]} { dict set taps $inst [lmap name $names { get_pins $name/CLK }] }
+    }
+
+    # Earliest and latest effective arrival, what holds the earliest,
+    # and where each tap's group ends
+    proc effective_range {tile_pins insertion taps} {
+        set low 1e9
+        set high -1e9
+        set earliest {}
+        for {set k 0} {$k < 16} {incr k} {
+            set time [expr {[arrival [lindex $tile_pins $k]] + $insertion}]
+            if {$time < $low} { set low $time; set earliest [list leaf $k] }
+            if {$time > $high} { set high $time }
+        }
+        set ends {}
+        dict for {tap pins} $taps {
+            set times [lmap pin $pins { arrival $pin }]
+            set first [tcl::mathfunc::min {*}$times]
+            set last [tcl::mathfunc::max {*}$times]
+            dict set ends $tap $last
+            if {$first < $low} { set low $first; set earliest [list tap $tap] }
+            if {$last > $high} { set high $last }
+        }
+        return [list $low $high $earliest $ends]
+    }
+
+    set changes 0
+    for {set round 0} {$round < 40} {incr round} {
+        lassign [effective_range $tile_pins $insertion $taps] low high earliest ends
+        set spread [expr {$high - $low}]
+        lassign $earliest kind item
+        if {$kind eq "leaf"} {
+            # Leaf sizes do not order by delay here, so every size is
+            # tried, and the one that gives the narrowest spread while
+            # lifting the earliest arrival is kept.
+            set leaf [get_cells clk_leaf_$item]
+            set kept [get_property $leaf ref_name]
+            set best $kept
+            set best_spread [expr {$spread + 1.0}]
+            foreach size $leaf_sizes {
+                set cell ${size}_ASAP7_75t_SL
+                if {$cell eq $kept} continue
+                replace_cell $leaf $cell
+                lassign [effective_range $tile_pins $insertion $taps] new_low new_high
+                if {$new_low > $low + 0.1 && $new_high - $new_low < $best_spread} {
+                    set best $cell
+                    set best_spread [expr {$new_high - $new_low}]
+                }
+            }
+            replace_cell $leaf $best
+            if {$best eq $kept} break
+        } else {
+            # A delay buffer after the tap, if its group still ends
+            # before the latest arrival with it
+            if {[dict get $ends $item] + 15.0 > $high} break
+            set net [get_nets [[[$item findITerm Y] getNet] getName]]
+            lassign [$item getLocation] x y
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            insert_buffer -buffer_cell $delay_buffer_cell -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name "[$item getName]_delay" -net_name "[$item getName]_delay_net"
+        }
+        incr changes
+    }
+    lassign [effective_range $tile_pins $insertion $taps] low high
+    puts [format "clock: %d changes to the routed tree, spread %.1f ps" $changes [expr {$high - $low}]]
+}
+
 # Clock pins of the tiles and of the top's registers, by group
 proc clock_groups {} {
     set groups {}

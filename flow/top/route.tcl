@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 source flow/top/views.tcl
 source flow/top/reports.tcl
+source flow/common/eco_route.tcl
 set step $::env(ROUTE_STEP)
 file mkdir $build/reports
 
@@ -62,7 +63,11 @@ if {$step eq "hold"} {
     estimate_parasitics -global_routing
     set_max_transition 320 [current_design]
     report_corner_timing $build/reports/route_global_timing_FF_before.txt
+    # scan_en is freed of its case analysis for the repair, so that its
+    # paths to the scan flops of the shift mode get hold buffers too.
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 3
+    set_case_analysis 0 [get_ports scan_en]
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
@@ -70,6 +75,32 @@ if {$step eq "hold"} {
     estimate_parasitics -global_routing
     report_corner_timing $build/reports/route_global_timing_FF.txt
     write_db $build/route_hold.odb
+}
+
+# ------------------------------------------------------------------
+# Hold of the shift mode at the slow corner alone
+# ------------------------------------------------------------------
+# The clock reaches the top's registers some 490 ps after the pin at
+# the slow corner, and scan_en, timed from the mean arrival with its
+# case analysis freed, missed hold into their SE pins there by 55 ps
+# in an earlier run, though not at the fast corner.
+if {$step eq "hold_slow"} {
+    open_checkpoint $build/route_hold.odb
+    set_global_routing_layer_adjustment M2-M3 0.2
+    set_global_routing_layer_adjustment M4-M7 0.0
+    global_route -resistance_aware
+    estimate_parasitics -global_routing
+    set_max_transition 320 [current_design]
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 3
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -global_routing
+    report_corner_timing $build/reports/route_global_timing_SS_hold.txt
+    write_db $build/route_hold_slow.odb
 }
 
 # ------------------------------------------------------------------
@@ -90,7 +121,7 @@ if {$step eq "detail"} {
         error "setup slack $worst ps after global route is below $setup_gate ps"
     }
 
-    open_checkpoint $build/route_hold.odb
+    open_checkpoint $build/route_hold_slow.odb
     set_global_routing_layer_adjustment M2-M3 0.2
     set_global_routing_layer_adjustment M4-M7 0.0
     global_route -resistance_aware
@@ -104,5 +135,43 @@ if {$step eq "detail"} {
 
     # The database is written before extraction, which drops the
     # router's patches.
-    write_db $build/routed.odb
+    write_db $build/routed_first.odb
+}
+
+# ------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------
+# Slews and setup at the slow corner, then hold at the fast one, each
+# on the parasitics that a check session extracted from the database
+# before it. Setup is repaired by sizing alone, since buffering failed
+# on nets without a global route tree. Cells that repair left alone are
+# locked while the new and resized ones are legalized, and the top is
+# then routed again on its guides.
+
+if {$step eq "eco"} {
+    set source [dict get {SS routed_first FF routed_setup} $corner]
+    set result [dict get {SS routed_setup FF routed} $corner]
+    open_checkpoint $build/$source.odb
+    read_spef $build/${source}_$corner.spef
+    set_max_transition 320 [current_design]
+    report_corner_timing $build/reports/${source}_eco_before_$corner.txt
+
+    set places [eco_places]
+    global_route -start_incremental
+    if {$corner eq "SS"} {
+        # The routed clock spreads more than its placement estimate, so
+        # the leaves and taps are balanced again on extracted parasitics.
+        report_clock_balance $build/reports/${source}_clock_tree_before_balance_$corner.txt
+        balance_routed_clock
+        report_clock_balance $build/reports/${source}_clock_tree_after_balance_$corner.txt
+        repair_design
+        repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    } else {
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin 3
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    eco_legalize $places
+    eco_reroute $places $build/reports
+    write_db $build/$result.odb
 }

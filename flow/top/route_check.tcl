@@ -4,7 +4,10 @@
 source flow/top/views.tcl
 source flow/top/reports.tcl
 
-read_db $build/routed.odb
+# The routed database, or an earlier one of the repair rounds
+set database routed
+if {[info exists ::env(ROUTE_DB)]} { set database $::env(ROUTE_DB) }
+read_db $build/$database.odb
 source flow/common/design_setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set clock_tree_built 1
@@ -13,10 +16,11 @@ read_checked_sdc $::env(TOP_SDC)
 # The extracted parasitics go through a SPEF, because the timer saw
 # none of them when extraction followed the constraints in one session.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/routed_$corner.spef
-read_spef $build/routed_$corner.spef
-tee -quiet -file $build/reports/route_annotation_$corner.txt [list report_parasitic_annotation]
+write_spef $build/${database}_$corner.spef
+read_spef $build/${database}_$corner.spef
+set prefix [dict get {routed route routed_first route_first routed_setup route_setup} $database]
+tee -quiet -file $build/reports/${prefix}_annotation_$corner.txt [list report_parasitic_annotation]
 
 set_max_transition 320 [current_design]
-report_corner_timing $build/reports/route_timing_$corner.txt
-report_clock_balance $build/reports/route_clock_tree_$corner.txt
+report_corner_timing $build/reports/${prefix}_timing_$corner.txt
+report_clock_balance $build/reports/${prefix}_clock_tree_$corner.txt
