@@ -463,35 +463,42 @@ The tile's clock tree is built from the ``clk`` pin at the middle of
 its north edge to the slew limit at SS, with hold repaired at FF alone.
 The tile routes on M2 to M5, with a hold round at FF and a setup round
 at SS on extracted parasitics after detailed routing, then fill, GDS
-and the views of each corner in a session of its own. The figures of
-run ``tile-w5-r2`` are given in the table below (run records "Tile
-clock tree and hold repair" and "Tile routing, repair after routing and
-sign-off"). That run was made on the netlist from
-before synthesis ran without FSM extraction, and it has not been
-repeated on the netlist of run ``tile-w5-p6``.
+and the views of each corner in a session of its own. Each round
+legalizes only its new and resized cells, with the others locked, and
+then routes the whole tile again on its guides, since a detailed route
+on the routed database stopped on pins without an access point on nets
+that the round had not touched. The figures of run ``tile-w5-r4`` are
+given in the table below (run record "Tile routing on the present
+netlist"); ``signoff run signoff/fafnir_tile.toml`` on its final
+database and GDS gave the figures.
 
 ========================================  ==============================
-Figure                                    tile-w5-r2
+Figure                                    tile-w5-r4
 ========================================  ==============================
-setup WNS at SS, routed                   -16.8 ps (22 column inputs)
-setup TNS at SS                           -139.0 ps
-output setup at SS                        -5.0 ps (2 column outputs)
-hold at SS and FF                         +6.9 ps, +2.4 ps
-clock insertion at SS, TT and FF          200, 150, 124 ps
-port register skew at SS, TT and FF       20.7, 18.2, 22.3 ps
+setup at SS, TT and FF                    +4.3, +38.7, +53.3 ps
+hold at SS, TT and FF, both modes         +8.0, +6.7, +2.2 ps
+clock insertion at SS, TT and FF          199.7, 149.5, 123.3 ps
+clock pin slew                            56.4 ps
 global route overflow                     0
-DRC after detailed routing                0
-static IR drop                            1.35% VDD, 1.16% VSS
-cells, taps and fill aside                31,810
-SLVT and RVT shares                       24.0%, 62.5%
-leakage at TT                             99.2 uW
+router violations, DRC markers judged     0, 0
+static IR drop                            0.17% (1.20 mV)
+utilization, final                        61.1%
+cells as placed, logic cells              31,811, 29,352
+power at the workload                     21.7 mW
+leakage at TT                             97.2 uW
 ========================================  ==============================
 
-The column inputs miss setup because their budget of 720 ps with a
-minimum of 0 ps leaves a window that setup at SS and hold at FF cannot
-both meet once the tree is built. The IR drop is four times the tile's
-share, because the M1 and M2 rails carry the current between M5 strap
-pairs 10.8 um apart. Both are open items in the sign-off pending list.
+Synthesis replaces the registers of bit 0 of the arctangent's angle in
+stages 10 to 13 by their constant, since each stage adds or subtracts
+two table angles and the parity of the sum does not depend on the
+signs. They are listed as retimed in the sign-off configuration, and
+what they feed rests on the comparison's random runs.
+
+The padding of one site that each round asks for on its new and resized
+cells is not applied to cells whose names hold brackets, because the
+name lookup misses them (warning STA-0349 in the slow round of run
+``tile-w5-r4``); those cells were legalized without it. The whole route
+that follows each round made the padding unnecessary for pin access.
 
 12. Routed top
 ==============
