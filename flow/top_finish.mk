@@ -16,7 +16,8 @@ top-route: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/reports/route_timing_SS.txt
 top-final: $(TOP_BUILD)/final.gds
 
 $(eval $(call top_stamp,cts,flow/top/cts.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/placed.odb $(TOP_TILE)))
-$(eval $(call top_stamp,route,flow/top/route.tcl flow/common/eco_route.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/cts.odb $(TOP_TILE)))
+$(eval $(call top_stamp,route,flow/top/route.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/cts.odb $(TOP_TILE)))
+$(eval $(call top_stamp,route_eco,flow/top/route_eco.tcl flow/top/route_check.tcl flow/common/eco_route.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/routed_first.odb $(TOP_TILE)))
 $(eval $(call top_stamp,route_check,flow/top/route_check.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/routed.odb $(TOP_TILE)))
 $(eval $(call top_stamp,finish,flow/top/finish.tcl flow/top/stream.py flow/top/picture.py $(TOP_COMMON),$(TOP_BUILD)/routed.odb $(TOP_TILE) $(TILE_GDS)))
 
@@ -42,19 +43,22 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sha256
 # ------------------------------------------------------------------
 # Detailed routing starts only from a global route without overflow,
 # since global_route stops the session otherwise, and with the setup
-# slack of the global route above the gate in route.tcl. Slews and setup
-# at the slow corner, then hold at the fast one, are repaired on the
-# parasitics extracted from the database before each round.
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/route.sha256
+# slack of the global route above the gate in route.tcl.
+$(TOP_BUILD)/routed_first.odb: $(TOP_BUILD)/stamps/route.sha256
 	$(call top_run,route_global,env ROUTE_STEP=global CORNER=SS openroad -exit -no_init flow/top/route.tcl,$(TOP_BUILD)/route_global.odb)
 	@grep -E '^Total' $(TOP_BUILD)/reports/route_global.txt | tail -n 1
 	$(call top_run,route_hold,env ROUTE_STEP=hold CORNER=FF openroad -exit -no_init flow/top/route.tcl,$(TOP_BUILD)/route_hold.odb)
 	$(call top_run,route_hold_slow,env ROUTE_STEP=hold_slow CORNER=SS openroad -exit -no_init flow/top/route.tcl,$(TOP_BUILD)/route_hold_slow.odb)
-	$(call top_run,route_detail,env ROUTE_STEP=detail CORNER=SS openroad -exit -no_init flow/top/route.tcl,$(TOP_BUILD)/routed_first.odb)
+	$(call top_run,route_detail,env ROUTE_STEP=detail CORNER=SS openroad -exit -no_init flow/top/route.tcl,$@)
+
+# The clock balance, slews and setup at the slow corner, then hold at the
+# fast one, are repaired on the parasitics extracted from the database
+# before each round.
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/route_eco.sha256
 	$(call top_run,route_first_check_ss,env ROUTE_DB=routed_first CORNER=SS openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_first_SS.spef)
-	$(call top_run,route_eco_ss,env ROUTE_STEP=eco CORNER=SS openroad -exit -no_init flow/top/route.tcl,$(TOP_BUILD)/routed_setup.odb)
+	$(call top_run,route_eco_ss,env ROUTE_STEP=eco CORNER=SS openroad -exit -no_init flow/top/route_eco.tcl,$(TOP_BUILD)/routed_setup.odb)
 	$(call top_run,route_setup_check_ff,env ROUTE_DB=routed_setup CORNER=FF openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_setup_FF.spef)
-	$(call top_run,route_eco_ff,env ROUTE_STEP=eco CORNER=FF openroad -exit -no_init flow/top/route.tcl,$@)
+	$(call top_run,route_eco_ff,env ROUTE_STEP=eco CORNER=FF openroad -exit -no_init flow/top/route_eco.tcl,$@)
 	@grep -H -E '^(tns|wns|worst slack)' $(TOP_BUILD)/reports/route_first_timing_SS.txt $(TOP_BUILD)/reports/route_setup_timing_FF.txt
 
 # Timing on extracted parasitics, one corner a session

@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 source flow/top/views.tcl
 source flow/top/reports.tcl
-source flow/common/eco_route.tcl
 set step $::env(ROUTE_STEP)
 file mkdir $build/reports
 
@@ -136,42 +135,4 @@ if {$step eq "detail"} {
     # The database is written before extraction, which drops the
     # router's patches.
     write_db $build/routed_first.odb
-}
-
-# ------------------------------------------------------------------
-# Repair on extracted parasitics
-# ------------------------------------------------------------------
-# Slews and setup at the slow corner, then hold at the fast one, each
-# on the parasitics that a check session extracted from the database
-# before it. Setup is repaired by sizing alone, since buffering failed
-# on nets without a global route tree. Cells that repair left alone are
-# locked while the new and resized ones are legalized, and the top is
-# then routed again on its guides.
-
-if {$step eq "eco"} {
-    set source [dict get {SS routed_first FF routed_setup} $corner]
-    set result [dict get {SS routed_setup FF routed} $corner]
-    open_checkpoint $build/$source.odb
-    read_spef $build/${source}_$corner.spef
-    set_max_transition 320 [current_design]
-    report_corner_timing $build/reports/${source}_eco_before_$corner.txt
-
-    set places [eco_places]
-    global_route -start_incremental
-    if {$corner eq "SS"} {
-        # The routed clock spreads more than its placement estimate, so
-        # the leaves and taps are balanced again on extracted parasitics.
-        report_clock_balance $build/reports/${source}_clock_tree_before_balance_$corner.txt
-        balance_routed_clock
-        report_clock_balance $build/reports/${source}_clock_tree_after_balance_$corner.txt
-        repair_design
-        repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-    } else {
-        unset_case_analysis [get_ports scan_en]
-        repair_timing -hold -hold_margin 3
-        set_case_analysis 0 [get_ports scan_en]
-    }
-    eco_legalize $places
-    eco_reroute $places $build/reports
-    write_db $build/$result.odb
 }

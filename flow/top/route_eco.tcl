@@ -1,0 +1,167 @@
+# ------------------------------------------------------------------
+# route_eco.tcl   Top repair rounds on extracted parasitics after
+#                 detailed routing
+# ------------------------------------------------------------------
+source flow/top/views.tcl
+source flow/top/reports.tcl
+source flow/common/eco_route.tcl
+set step $::env(ROUTE_STEP)
+file mkdir $build/reports
+
+# The constraints come before the parasitics, since set_load on a
+# supply port crashed the timer once parasitics were estimated.
+proc open_checkpoint {odb} {
+    read_db $odb
+    uplevel #0 source flow/common/design_setup.tcl
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set ::clock_tree_built 1
+    read_checked_sdc $::env(TOP_SDC)
+}
+
+# Balances the routed column tree on extracted parasitics, where the
+# tile pins spread more than their placement estimate. The aim is the
+# spread of the effective arrivals: each tile pin plus the tile's
+# insertion from its view, and each top register. While the earliest of
+# them is a tile pin, its leaf takes the size that lifts it and gives
+# the narrowest spread, no more than a picosecond wider than before;
+# while it is a top register half a buffer before the rest of its tap's
+# group, it gets a delay buffer of its own, and while it is a register
+# tap, the tap gets a delay buffer if its group still ends before the
+# latest arrival. The search ends when no move applies, or after 40
+# moves.
+proc balance_routed_clock {} {
+    set block [ord::get_db_block]
+    set tiles [column_tiles]
+    set insertion [tile_insertion]
+    set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+    set delay_buffer_cell BUFx4f_ASAP7_75t_SL
+    set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
+        set names [clock_sinks $inst]
+        if {[llength $names]} { dict set taps $inst [lmap name $names { get_pins $name/CLK }] }
+    }
+
+    # Earliest and latest effective arrival, what holds the earliest,
+    # and where each tap's group ends
+    proc effective_range {tile_pins insertion taps} {
+        set low 1e9
+        set high -1e9
+        set earliest {}
+        for {set k 0} {$k < 16} {incr k} {
+            set time [expr {[arrival [lindex $tile_pins $k]] + $insertion}]
+            if {$time < $low} { set low $time; set earliest [list leaf $k] }
+            if {$time > $high} { set high $time }
+        }
+        set ends {}
+        dict for {tap pins} $taps {
+            set times [lmap pin $pins { arrival $pin }]
+            set order [lsort -real -indices $times]
+            set first [lindex $times [lindex $order 0]]
+            set last [lindex $times [lindex $order end]]
+            dict set ends $tap $last
+            if {$first < $low} {
+                set low $first
+                # A lone early register, half a buffer before the rest of
+                # its group, is moved alone.
+                set second [expr {[llength $order] > 1 ? [lindex $times [lindex $order 1]] : $first}]
+                if {$second - $first > 7.5} {
+                    set earliest [list register [lindex $pins [lindex $order 0]]]
+                } else {
+                    set earliest [list tap $tap]
+                }
+            }
+            if {$last > $high} { set high $last }
+        }
+        return [list $low $high $earliest $ends]
+    }
+
+    set changes 0
+    for {set round 0} {$round < 40} {incr round} {
+        lassign [effective_range $tile_pins $insertion $taps] low high earliest ends
+        set spread [expr {$high - $low}]
+        lassign $earliest kind item
+        if {$kind eq "leaf"} {
+            # Leaf sizes do not order by delay here, so every size is
+            # tried, and the one that gives the narrowest spread while
+            # lifting the earliest arrival is kept.
+            set leaf [get_cells clk_leaf_$item]
+            set kept [get_property $leaf ref_name]
+            set best $kept
+            set best_spread [expr {$spread + 1.0}]
+            foreach size $leaf_sizes {
+                set cell ${size}_ASAP7_75t_SL
+                if {$cell eq $kept} continue
+                replace_cell $leaf $cell
+                lassign [effective_range $tile_pins $insertion $taps] new_low new_high
+                if {$new_low > $low + 0.1 && $new_high - $new_low < $best_spread} {
+                    set best $cell
+                    set best_spread [expr {$new_high - $new_low}]
+                }
+            }
+            replace_cell $leaf $best
+            if {$best eq $kept} break
+        } elseif {$kind eq "register"} {
+            # A delay buffer in front of the register alone
+            if {[arrival $item] + 20.0 > $high} break
+            set cell [get_cells -of_objects $item]
+            set inst [sta::sta_to_db_inst $cell]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $delay_buffer_cell -load_pins [list $item] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clk_register_delay -net_name clk_register_delay_net
+        } else {
+            # A delay buffer after the tap, if its group still ends
+            # before the latest arrival with it
+            if {[dict get $ends $item] + 15.0 > $high} break
+            set net [get_nets [[[$item findITerm Y] getNet] getName]]
+            lassign [$item getLocation] x y
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            insert_buffer -buffer_cell $delay_buffer_cell -load_pins $loads \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name "[$item getName]_delay" -net_name "[$item getName]_delay_net"
+        }
+        incr changes
+    }
+    lassign [effective_range $tile_pins $insertion $taps] low high
+    puts [format "clock: %d changes to the routed tree, spread %.1f ps" $changes [expr {$high - $low}]]
+}
+
+# ------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------
+# Slews and setup at the slow corner, then hold at the fast one, each
+# on the parasitics that a check session extracted from the database
+# before it. Setup is repaired by sizing alone, since buffering failed
+# on nets without a global route tree. Cells that repair left alone are
+# locked while the new and resized ones are legalized, and the top is
+# then routed again on its guides.
+
+if {$step eq "eco"} {
+    set source [dict get {SS routed_first FF routed_setup} $corner]
+    set result [dict get {SS routed_setup FF routed} $corner]
+    open_checkpoint $build/$source.odb
+    read_spef $build/${source}_$corner.spef
+    set_max_transition 320 [current_design]
+    report_corner_timing $build/reports/${source}_eco_before_$corner.txt
+
+    set places [eco_places]
+    global_route -start_incremental
+    if {$corner eq "SS"} {
+        # The routed clock spreads more than its placement estimate, so
+        # the leaves and taps are balanced again on extracted parasitics.
+        report_clock_balance $build/reports/${source}_clock_tree_before_balance_$corner.txt
+        balance_routed_clock
+        report_clock_balance $build/reports/${source}_clock_tree_after_balance_$corner.txt
+        repair_design
+        repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    } else {
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin 3
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    eco_legalize $places
+    eco_reroute $places $build/reports
+    write_db $build/$result.odb
+}
