@@ -65,10 +65,11 @@ early: tile-place tile-views top-synth
 # ------------------------------------------------------------------
 TILE_TARGET_ODB ?= build/fafnir_tile/placed.odb
 TOP_TARGET_ODB  ?= build/fafnir_cpr/placed.odb
+TILE_TARGET_LIB ?= build/fafnir_tile/views/fafnir_tile_TT.lib
 
 level-targets: tile-place tile-views top-place
 	LEVEL=tile ODB=$(TILE_TARGET_ODB) THREADS=2 openroad -exit -no_init scripts/level_targets.tcl
-	LEVEL=top ODB=$(TOP_TARGET_ODB) TILE_LIB_TT=build/fafnir_tile/views/fafnir_tile_TT.lib \
+	LEVEL=top ODB=$(TOP_TARGET_ODB) TILE_LIB_TT=$(TILE_TARGET_LIB) \
 	    THREADS=2 openroad -exit -no_init scripts/level_targets.tcl
 
 # ------------------------------------------------------------------
@@ -99,12 +100,14 @@ flat-timing:
 # Every step runs, and make fails at the end if any step failed.
 signoff:
 	@status=0; \
-	$(MAKE) tile-final tile-final-views top-final || status=1; \
+	$(MAKE) tile-final tile-final-views top-final top-route || status=1; \
 	$(SIGNOFF) run signoff/fafnir_tile.toml --out build/signoff/fafnir_tile || status=1; \
 	$(SIGNOFF) run signoff/fafnir_cpr.toml --out build/signoff/fafnir_cpr || status=1; \
-	$(MAKE) four-state scan-shift flat-timing || status=1; \
+	$(MAKE) four-state flat-timing || status=1; \
+	$(MAKE) scan-shift SCAN_TILE_ODB=build/fafnir_tile/final.odb SCAN_TOP_ODB=build/fafnir_cpr/final.odb || status=1; \
 	$(MAKE) level-targets || status=1; \
-	JUDGE_UTIL=0 $(MAKE) level-targets TILE_TARGET_ODB=build/fafnir_tile/final.odb TOP_TARGET_ODB=build/fafnir_cpr/final.odb || status=1; \
+	JUDGE_UTIL=0 $(MAKE) level-targets TILE_TARGET_ODB=build/fafnir_tile/final.odb TOP_TARGET_ODB=build/fafnir_cpr/final.odb \
+	    TILE_TARGET_LIB=build/fafnir_tile/views/fafnir_tile_final_TT.lib || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

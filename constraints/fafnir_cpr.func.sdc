@@ -45,11 +45,10 @@ set_output_delay {*}$at_core -min 0   [get_ports {fec_valid fec_data[*]}]
 # the scan inputs nearly the whole core period inside the block. The
 # chip's test logic samples scan_out only in the shift mode, and
 # scan_out[3:0] leaves tile 15 at the far end of the column, so in this
-# mode the outputs are bounded by one core period from the register
-# edge with nothing outside.
+# mode the outputs keep a nominal 20 ps outside.
 set_input_delay  {*}$at_core -max 50 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay  {*}$at_core -min 0  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_output_delay {*}$at_core -max 0  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$at_core -max 20 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$at_core -min 0  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
 # scan_en is held low in functional operation. Its edges are timed in
@@ -70,7 +69,7 @@ set_output_delay {*}$at_config -min 0    [get_ports {cfg_ack cfg_rdata[*]}]
 # scan chain 5, budgeted like chains 0 to 4
 set_input_delay  {*}$at_config -max 50 [get_ports {scan_in[5]}]
 set_input_delay  {*}$at_config -min 0  [get_ports {scan_in[5]}]
-set_output_delay {*}$at_config -max 0  [get_ports {scan_out[5]}]
+set_output_delay {*}$at_config -max 20 [get_ports {scan_out[5]}]
 set_output_delay {*}$at_config -min 0  [get_ports {scan_out[5]}]
 
 # ------------------------------------------------------------------

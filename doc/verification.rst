@@ -586,3 +586,17 @@ section 6.1.
      - chain 3 measured at 757 flops against 758 stitched
 
 In every case the script exited with status 1 and make with status 2.
+
+7. RTL freeze
+=============
+
+The RTL is frozen at commit ``9b1fb99``, the last change to ``rtl/``.
+The routed and signed-off tile of run ``tile-w5-r4`` and the routed top
+are built from it. The bench covers 100% of the lines and branches at
+both levels (run ``coverage-1``, repeated in CI), and the mutants runs
+catch 30 of 30 at the top and 20 of 20 in the tile (run
+``mutants-2``). No run of the flow calls for an RTL change: the
+registers that synthesis removes as constants (bit 0 of the
+arctangent's angle) are listed for the sign-off comparison instead.
+After freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit message.

@@ -6,12 +6,15 @@ Fafnir-CPR runs
 ============
 
 Every run below was made from the repository with the make targets of
-its level, on 8 threads. Timing is at SS (0.63 V, 100 C) with ideal
-clocks, estimated parasitics, 5% derates early and late and 25 ps of
-setup uncertainty. Hold is with ideal clocks and is repaired only after
-the clock tree is built. No run has reached global routing yet, so the
-overflow and DRC columns are empty. Area is the standard-cell area at
-synthesis, or the design area at placement.
+its level, on 8 threads for the tile and 6 for the top. Timing is at
+SS (0.63 V, 100 C) with 5% derates early and late and 25 ps of setup
+uncertainty: with ideal clocks and estimated parasitics at placement,
+and with the built tree and extracted parasitics once routed. At
+placement hold is with ideal clocks, and it is repaired only after the
+clock tree is built. Overflow is that of global routing, DRC the
+router's violations at the end. Area is the standard-cell area at
+synthesis, the design area at placement, or the cell area that
+sign-off reads from a routed tile.
 
 The runs are listed in the table below. A record gives the cause and
 fix for each run that decided something.
@@ -42,7 +45,12 @@ top-p7        placement    -3.5        -3.5        .          .         .    .  
 top-p8        placement    -21.8       -67.2       .          .         .    .             Top placement
 top-p9        placement    -7.5        -7.5        .          .         .    .             Top placement
 tile-w5-r2    routed       -16.8       -139.0      +2.4 FF    0         0    .             Tile routing
+tile-w5-r3    routed       -50.9       -1,717.9    .          0         0    .             Tile routing
+tile-w5-r4    routed       +4.3        0.0         +2.2 FF    0         0    4,142.4       Tile routing, present netlist
 top-route-3   routed       -13.1       -13.1       +3.0 FF    0         0    .             Top routing
+top-route-4   placement    -14.8       -14.8       .          .         .    .             Top routing, signed-off tile
+top-route-5   routed       +61.9       0.0         +12.6 SS   0         0    .             Top routing, signed-off tile
+top-route-6   routed       +33.8       0.0         +2.8 FF    0         0    .             Top routing, signed-off tile
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -54,9 +62,14 @@ synthesized without FSM extraction. The routed runs are given in the
 records "Tile clock tree and hold repair", "Tile routing, repair after
 routing and sign-off", "Top clock tree on the placed tile's views",
 "Top clock tree on the routed tile's views" and "Top routing on the
-wider tile pitch". Run ``tile-w5-r2`` was routed from the netlist of
-run ``tile-w5-p5``, and run ``top-route-3`` holds an earlier routed
-tile. Their hold is the worst of SS and FF, at FF in both. Hold is not given for the top, whose clock is ideal
+wider tile pitch", "Tile routing on the present netlist" and "Top
+routing on the signed-off tile". Run ``tile-w5-r2`` was routed from the
+netlist of run ``tile-w5-p5``, and run ``top-route-3`` holds an earlier
+routed tile. Run ``tile-w5-r3`` stopped in its slow repair round, and
+its figures are those after the fast round. Runs ``top-route-4`` and
+``top-route-5`` held the placed views of the tile of ``tile-w5-r4``,
+and ``top-route-5`` was stopped after its first detailed route, whose
+figures are given. Routed hold is the worst of SS and FF. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
 given, because its core is mostly the tiles and channels.
@@ -88,4 +101,10 @@ top-full-1    whole, top                 FAIL: gatesim, structure, crossings, sl
 flat-1        flat timing, both levels   wrap hop -95.2 ps at SS, boundary hold -17.3 ps at FF
 top-struct-1  structure, crossings, top  both pass on the final netlist of ``top-route-3``
 gatesim-2     gatesim, top and tile      24 of 24 runs pass at each level, tile from ``tile-w5-p6`` synthesis
+tile-full-3   whole, tile                FAIL: pending rows of passed items (slack, ir), rtl open (``tile-w5-r4``)
+tile-rtl-1    rtl, tile                  passes with the constant angle bits listed as retimed
+tile-full-4   whole, tile, recorded      SIGNOFF PASS (``tile-w5-r4``), figures in ``runs/signoff.csv``
+scan-shift-2  scan shift simulation      tile final netlist: 4 of 4 chains (756, 756, 756, 757)
+four-state-3  four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles
+top-full-2    whole, top                 FAIL: sdc (scan_out budget of 0 ps), pending rows of passed items
 ============  =========================  ===========================================

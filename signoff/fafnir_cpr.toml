@@ -48,11 +48,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.050]
 
 # The chip samples scan_out only in the shift mode; in this mode the
-# outputs are bounded by one core period with nothing outside.
+# outputs keep a nominal 20 ps outside, for the chain's way from tile
+# 15 back to the north edge.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.020]
 
 # ------------------------------------------------------------------
 # Register port bits without a register

@@ -138,6 +138,24 @@ proc balance_routed_clock {} {
 # locked while the new and resized ones are legalized, and the top is
 # then routed again on its guides.
 
+# Legalizes the new and resized cells while every other cell is locked.
+# The tile's rounds give new cells a free site on each side; the delay
+# buffers at the top's clock taps, in the channels, found no such room
+# (DPL-0011), so the top places them without padding. The whole route
+# that follows serves pin access.
+proc top_legalize {places} {
+    set changed [eco_changed $places]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
 if {$step eq "eco"} {
     set source [dict get {SS routed_first FF routed_setup} $corner]
     set result [dict get {SS routed_setup FF routed} $corner]
@@ -160,8 +178,26 @@ if {$step eq "eco"} {
         unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin 3
         set_case_analysis 0 [get_ports scan_en]
+
+        # The tile's timing view understates the hold need of its rst_n
+        # pin: flat timing of run top-route-6 read -28.0 ps at FF from
+        # each per-tile reset register into the tile's rst_q_reg, where
+        # the top, on the views, read it met. Four BUFx2 before each
+        # tile's rst_n add about 45 ps at FF; the path has most of the
+        # cycle to spare at SS.
+        foreach tile [column_tiles] {
+            set pin [get_pins "[$tile getName]/rst_n"]
+            set box [[$tile findITerm rst_n] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {[$box yMax] + 1000}]
+            for {set k 0} {$k < 4} {incr k} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name reset_hold -net_name reset_hold_net
+            }
+        }
     }
-    eco_legalize $places
+    top_legalize $places
     eco_reroute $places $build/reports
     write_db $build/$result.odb
 }
