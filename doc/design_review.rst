@@ -61,10 +61,16 @@ testbench (Fafnir-CPR verification, section 2).
        every tile clock pin, the top's register groups balanced to the
        tiles' insertion delay, and a spread of at most 30 ps at SS and
        FF.
-     - Routed top of run ``top-route-3``: spread 30.7 ps at SS, 0.7 ps
-       over the target, and 27.8 ps at FF. The wrap hop misses setup by
-       13.1 ps at SS. Flat timing of the hops across the hierarchy has
-       not yet given a result on a consistent set of netlists.
+     - Routed top of run ``top-route-7``: spread 25.3 ps at
+       SS and 26.7 ps at FF over the tile pins (with the tiles'
+       insertion from their views) and the top's registers, after the
+       repair round at SS balanced the routed tree again (run record
+       "Top routing on the signed-off tile"). Flat timing of the hops
+       across the hierarchy (run ``flat-2``): the column and wrap hops
+       meet setup and hold at SS and FF (wrap hop +50.4 ps at SS); a
+       scan output path misses setup by 8.9 ps at SS and an equalizer
+       input misses hold by 23.2 ps at FF, because the tile's timing
+       view understates the clock arrival at its port registers.
    * - R5
      - medium
      - A core reset during a snapshot read cleared the core's snapshot
@@ -102,11 +108,11 @@ testbench (Fafnir-CPR verification, section 2).
        gave about 2.4% static drop, over the whole 2% budget.
      - The budget is 0.3% in the tile and 1.7% at the top, and each
        bump is modeled by points along the straps under its pad.
-     - Static IR drop with the bump array modeled on M9: 0.48% at the
-       top (run ``top-route-3``), within its share. The tile has 1.35%
-       (run ``tile-w5-r2``), over its 0.3%, because its rails carry the
-       current between M5 strap pairs 10.8 um apart. That grid must be
-       made denser.
+     - Static IR drop with the bump array modeled on M9: 1.32% at the
+       top (run ``top-route-7``), within its 1.7% share, and 0.17% in
+       the tile (run ``tile-w5-r4``), within its 0.3%, once the tile's
+       M5 strap pairs stood 2.7 um apart instead of 10.8 um (1.35% in
+       run ``tile-w5-r2``).
    * - R9
      - low
      - At 0.1 um2 a cell the tile was planned at 152 x 30 um, but about

@@ -437,24 +437,31 @@ missed target, a missing database, a cell without a threshold flavour
 or a power report without a leakage figure. It was seen to fail with
 the utilization target set to 40% and with a missing database.
 
-The figures of runs ``tile-w5-p6`` and ``top-p9`` are given in the
-table below. Utilization counts the standard cells and taps against
-the core outside the tiles. The top has no utilization target, because
-its core is mostly the tile column and its channels. Leakage is that of
-the standard cells at TT, without the tiles at the top.
+The figures of the placed and the routed databases of runs
+``tile-w5-r4`` and ``top-route-7`` are given in the table below.
+Utilization counts the standard cells and taps against the core outside
+the tiles; it is judged at placement only, where the target holds. The
+top has no utilization target, because its core is mostly the tile
+column and its channels. Leakage is that of the standard cells at TT,
+from the cells' Liberty figures, without the tiles at the top.
 
-=======================  ===============  ===============  =====================
-Figure                   Tile             Top              Target
-=======================  ===============  ===============  =====================
-utilization              57.9%            3.6%             58% +/- 2 (tile)
-SLVT share of cells      24.2%            4.5%             at most 25%
-LVT share of cells       14.6%            24.2%            .
-RVT share of cells       61.2%            71.3%            at least 30%
-leakage at TT            72.5 uW          9.2 uW           recorded
-=======================  ===============  ===============  =====================
+=======================  ===============  ===============  ===============  ===============  =====================
+Figure                   Tile, placed     Tile, routed     Top, placed      Top, routed      Target
+=======================  ===============  ===============  ===============  ===============  =====================
+cells                    29,997           31,811           7,563            8,032            .
+utilization              57.9%            61.1%            3.3%             3.5%             58% +/- 2 (tile, placed)
+SLVT share of cells      24.5%            25.3%            4.6%             8.3%             at most 25%
+LVT share of cells       14.7%            13.9%            22.9%            21.7%            .
+RVT share of cells       60.8%            60.9%            72.6%            70.1%            at least 30%
+leakage at TT            75.0 uW          101.4 uW         8.3 uW           15.8 uW          recorded
+=======================  ===============  ===============  ===============  ===============  =====================
 
-These are figures of the first closure at placement, before the clock
-trees and hold repair, and before any leakage recovery.
+These are figures of the first closure, before any leakage recovery.
+The routed tile's SLVT share is 0.3 points over its limit, from the
+clock tree, hold and repair cells, and ``make level-targets`` on the
+final databases fails on it. The sign-off power run of the tile gives
+97.2 uW of leakage at TT on its workload, against the 101.4 uW that the
+script sums from the cells' Liberty figures.
 
 11. Routed tile
 ===============
@@ -509,28 +516,43 @@ the channels, with nine buffers and equal wire to every tile pin. The
 top's own registers are balanced to the tile pins plus the tiles'
 insertion from their views, and ``cfg_clk`` stays in the top strip. The
 tile pitch is 47.52 um (a channel of 9.72 um), so that every tile's
-side pins fall on the top's M4 tracks, and the die is 197.370 x
+side pins fall on the top's M4 tracks, and the die is 199.530 x
 775.980 um. Global routing assigns layers by resistance, so the column
-nets end on M7. The figures of run ``top-route-3`` are given in the
-table below (run records "Top clock tree on the routed tile's views" and "Top
-routing on the wider tile pitch"). It holds the routed tile of an earlier run than
-``tile-w5-r2``.
+nets end on M7. Hold is repaired at FF and, for the shift mode's
+``scan_en``, at SS on global route parasitics. After detailed routing
+a round at SS balances the routed clock tree again, repairs slews and
+sizes cells for setup, and a round at FF repairs hold; each round
+routes the whole top again on its guides. The figures of run
+``top-route-7``, which holds the signed-off tile of run ``tile-w5-r4``,
+are given in the table below (run record "Top routing on the
+signed-off tile"). The slack, drop and slew figures are those of the
+sign-off run ``top-full-4`` (SIGNOFF OPEN, electrical), the spread and
+insertion figures those of the flow's check sessions on the same
+extracted parasitics.
+
+The two slews over the limit are on column repeaters whose nets the
+hold round at FF routed again after the round at SS had repaired slews.
+Swapping their drivers to SLVT in a trial session left one at
+322.9 ps, so the fix needs new wire: the rounds are to run hold at FF
+first and the slew repair last, as the tile's do.
 
 ========================================  ==============================
-Figure                                    top-route-3
+Figure                                    top-route-7
 ========================================  ==============================
-setup WNS at SS, routed                   -13.1 ps (one wrap hop path)
-setup WNS at TT and FF                    +143 ps, +203 ps
-hold at SS and FF                         +28.0 ps, +3.0 ps
-clock spread at SS and FF                 30.7 ps, 27.8 ps
-insertion at the tile pins, SS            316 to 339 ps
+setup at SS, TT and FF, routed            +63.2, +125.2, +161.9 ps
+hold at SS and FF, both modes             +29.4 ps, +1.8 ps
+setup at SS, shift mode                   +367.2 ps
+clock spread at SS and FF                 25.3 ps, 26.7 ps
+clock spread after the first route, SS    35.0 ps
+insertion at the tile pins, SS            325.8 to 351.1 ps
+slews over 320 ps at SS                   2 (332.1 and 326.1 ps)
+hops at placement                         wrap +213.2, straddle +196.6 ps
+                                          up +201.0, down +249.6 ps
 global route overflow                     0
-DRC after detailed routing                0
-static IR drop                            0.48%
-cells beside the tiles, taps and fill     8,049
-SLVT and RVT shares                       7.8%, 69.1%
-leakage at TT, tiles aside                15.6 uW
+router violations                         0
+static IR drop                            1.32% VSS, 1.23% VDD
+cells beside the tiles, taps and fill     8,032
+SLVT, LVT and RVT shares                  8.3%, 21.7%, 70.1%
+leakage at TT, tiles aside                15.8 uW
 ========================================  ==============================
 
-The routed clock spread is 0.7 ps over the 30 ps target at SS, because
-the tree was balanced on placement wire estimates.

@@ -51,6 +51,7 @@ top-route-3   routed       -13.1       -13.1       +3.0 FF    0         0    .  
 top-route-4   placement    -14.8       -14.8       .          .         .    .             Top routing, signed-off tile
 top-route-5   routed       +61.9       0.0         +12.6 SS   0         0    .             Top routing, signed-off tile
 top-route-6   routed       +33.8       0.0         +2.8 FF    0         0    .             Top routing, signed-off tile
+top-route-7   routed       +61.7       0.0         +3.0 FF    0         0    .             Top routing, signed-off tile
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -107,4 +108,8 @@ tile-full-4   whole, tile, recorded      SIGNOFF PASS (``tile-w5-r4``), figures 
 scan-shift-2  scan shift simulation      tile final netlist: 4 of 4 chains (756, 756, 756, 757)
 four-state-3  four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles
 top-full-2    whole, top                 FAIL: sdc (scan_out budget of 0 ps), pending rows of passed items
+flat-2        flat timing, both levels   setup -8.9 ps SS, hold -23.2 ps FF; hops met (``top-route-7``)
+top-full-3    whole, top                 no verdict: ended by the kernel for memory after 223 s, with flat timing alongside
+top-full-4    whole, top, recorded       SIGNOFF OPEN: 28 passed, electrical open (2 slews at SS) (``top-route-7``)
+scan-shift-3  scan shift simulation      top and tile final netlists: 6 of 6 chains, 12,624 cycles
 ============  =========================  ===========================================

@@ -1,6 +1,6 @@
-==========================================
+===============================================
 Tile routing, repair after routing and sign-off
-==========================================
+===============================================
 
 1. Runs
 =======

@@ -132,23 +132,70 @@ tile's ``rst_n`` (about 45 ps at FF).
 5. Results
 ==========
 
-The figures of ``top-route-6`` are given in the table below (flow
-checks; the sign-off figures are in the record of the sign-off run).
+The flow's figures of ``top-route-6`` and ``top-route-7`` are given in
+the table below; ``top-route-7`` differs by the 20 ps functional
+``scan_out`` budget, which reran it from synthesis, and the reset hold
+buffers of its round at FF.
 
-========================================  ==============================
-Figure                                    top-route-6
-========================================  ==============================
-setup WNS at SS, placed                   -1.1 ps (TNS -2.6 ps)
-hops at placement                         wrap +214.2, straddle +192.3,
-                                          up +200.2, down +244.9 ps
-setup and hold at SS, clock tree stage    +43.6 ps, +28.5 ps
-hold at FF, clock tree stage              +6.6 ps
-global route overflow                     0
-setup at SS after global route repair     +30.8 ps
-first detailed route                      2,267 violations to 0, 15 min
-setup and hold at SS, first route         +55.2 ps, +5.4 ps
-round at SS                               10 clock changes, 14 buffers
-                                          on 10 slew nets, 1 resize
-setup and hold at FF after it             +205.0 ps, 0.0 ps
-round at FF                               8 hold buffers
-========================================  ==============================
+========================================  ======================  ======================
+Figure                                    top-route-6             top-route-7
+========================================  ======================  ======================
+setup WNS at SS, placed                   -1.1 ps                 +2.8 ps
+wrap, straddle hops at placement          +214.2, +192.3 ps       +213.2, +196.6 ps
+up, down hops at placement                +200.2, +244.9 ps       +201.0, +249.6 ps
+setup, hold at SS, clock tree stage       +43.6, +28.5 ps         +46.8, +29.8 ps
+hold at FF, clock tree stage              +6.6 ps                 +6.1 ps
+global route overflow                     0                       0
+setup at SS after global route repair     +30.8 ps                +15.2 ps
+first detailed route                      2,267 to 0, 15 min      2,242 to 0, 15 min
+setup, hold at SS, first route            +55.2, +5.4 ps          +47.8, +27.4 ps
+clock spread at SS, first route           35.5 ps                 35.0 ps
+round at SS                               10 clock changes        8 clock changes,
+                                          (first version: 1),     8 buffers on 5 slew
+                                          14 buffers on 10 slew   nets
+                                          nets
+round at FF                               8 hold buffers          7 hold buffers, 64
+                                                                  reset hold buffers
+setup at SS, FF, routed                   +33.8, +205.4 ps        +61.7, +160.5 ps
+hold at SS, FF, routed                    +28.7, +2.8 ps          +29.4, +3.0 ps
+clock spread at SS, FF, routed            22.7, 28.3 ps           25.3, 26.7 ps
+slews over 320 ps at SS                   0                       2 (332.1, 326.1 ps)
+========================================  ======================  ======================
+
+In ``top-route-7`` the round at FF routed two column repeater nets
+again after the round at SS had repaired their slews. Swapping their
+drivers (BUFx16f) to SLVT in a trial session brought one to 317.1 ps
+and left the other at 322.9 ps, so the fix needs new wire: the rounds
+are to run hold at FF first and the slew repair last.
+
+A first run of the round at SS on ``top-route-7`` stopped with
+``Ambiguous command name "un"`` at line 186 of
+``flow/top/route_eco.tcl``, because the script was edited, to add the
+reset hold buffers, while that session was reading it. The round was
+run again from the first route.
+
+6. Sign-off of top-route-7
+==========================
+
+The first whole run on ``top-route-7`` (``top-full-3``) was ended by
+the kernel for memory after 223 s, while the four flat timing sessions
+ran alongside it (``Out of memory: Killed process 30771 (python3)``),
+and gave no verdict. Run alone with ``--record`` (``top-full-4``) it
+gave:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 137 s
+         fail slew/func/SS: 2 pins over; worst wire4366/A 0.3321 ns (at most 0.32), wire4357/A 0.3261 ns (at most 0.32) [open: ...]
+         fail slew/func/TT: 1 pins over; worst wire4366/A 0.3228 ns (at most 0.32) [open: ...]
+   PASS  drc          3 of 3 items passed, 1023 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fafnir_cpr (not signed off): 28 passed; open: electrical
+
+Its figures: setup +63.2 ps at SS, +125.2 ps at TT, +161.9 ps at FF;
+hold +29.4 ps at SS and +1.8 ps at FF in both modes; shift setup
++367.2 ps at SS; static drop 1.32% (VSS, 9.24 mV) and 1.23% (VDD);
+DRC 0 judged markers; LVS clean (traced); mean clock arrival at the
+port registers 494.7 ps at SS and 347.0 ps at FF; port register skew
+20.3 ps; die 199.530 x 775.980 um (154,831 um2).
