@@ -78,3 +78,9 @@ max = 25
 [[goal]]
 figure = "bench_lane_latency_spread"
 max = 0
+
+# Outline at RTL freeze: sixteen tiles at 58% utilization, channels of at
+# most 10 um, the top strip and the port buffer strips (199.53 x 775.98 um)
+[[goal]]
+figure = "die_area_um2"
+max = 155000

@@ -25,3 +25,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 58% utilization, about five times as wide as tall
+# (186.57 x 37.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7060
