@@ -18,6 +18,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# ------------------------------------------------------------------
+# Transition limits
+# ------------------------------------------------------------------
+
+# Data pins keep the Liberty limit. The clock tree is built to 60 ps at
+# the slow corner, and make signoff reads every clock pin against it.
+set_max_transition 320 [current_design]
+set_max_transition 60 -clock_path [all_clocks]
+
 # scan_en is left free, so its edges into the scan flops and clock
 # gates are timed at the shift period along with the shift paths.
 

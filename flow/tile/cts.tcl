@@ -60,7 +60,6 @@ if {$step eq "tree"} {
     set clock_slew_limit  60
     set clock_root_buffer BUFx12f_ASAP7_75t_SL
     set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-    set_max_transition $clock_slew_limit -clock_path [get_clocks clk]
     clock_tree_synthesis \
         -root_buf $clock_root_buffer \
         -buf_list $clock_buffers \
@@ -68,32 +67,88 @@ if {$step eq "tree"} {
         -repair_clock_nets
     estimate_parasitics -placement
 
-    # The tree hangs some free registers straight on an upper branch that
-    # runs most of the tile's width, which breaks the slew limit at its
-    # far end. Those sinks get a leaf buffer of their own.
+    # Routing added up to 7 ps to the estimated clock slews at SS, so the
+    # tree is held to the limit less 8 ps here. A clock buffer or gate
+    # whose loads exceed that takes the next larger size, for up to three
+    # rounds.
+    set slew_target [expr {$clock_slew_limit - 8}]
+    proc slow_clock_pins {target} {
+        set pins {}
+        foreach pin [get_pins -hierarchical *] {
+            if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+            if {[get_property $pin slew_max] > $target} { lappend pins $pin }
+        }
+        return $pins
+    }
+    set larger {BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
+    set upsized 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set drivers {}
+        foreach pin [slow_clock_pins $slew_target] {
+            set outputs [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $outputs]} continue
+            set driver [get_cells -of_objects $outputs]
+            dict set drivers [get_full_name $driver] $driver
+        }
+        set resized 0
+        dict for {name driver} $drivers {
+            if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} [get_property $driver ref_name] -> size flavour]} continue
+            if {![dict exists $larger $size]} continue
+            replace_cell $driver [dict get $larger $size]_$flavour
+            incr resized
+        }
+        incr upsized $resized
+        if {!$resized} break
+    }
+    puts "cts: $upsized clock drivers upsized for slew"
+
+    # Where the largest driver is not enough, the net is too long: the
+    # tree hangs some free registers, and some lower buffers, straight on
+    # an upper branch that runs most of the tile's width. The loads near
+    # the far end get a buffer of their own, halfway along when they lie
+    # far from the driver, for up to three rounds.
     set reach 20.0
     set leaf_buffer BUFx8_ASAP7_75t_SL
     set split_nets {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-        set net [get_nets -of_objects $pin]
-        if {[get_full_name $net] in $split_nets} continue
-        lappend split_nets [get_full_name $net]
-        lassign [pin_location $pin] far_x far_y
-        set loads {}
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load [get_pins -of_objects $net -filter "direction == input"] {
-            lassign [pin_location $load] x y
-            if {abs($x - $far_x) + abs($y - $far_y) > $reach} continue
-            lappend loads $load
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set far_pins {}
+        foreach pin [slow_clock_pins $slew_target] {
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {![llength $driver]} continue
+            set name [get_full_name $net]
+            if {[dict exists $far_pins $name] && [get_property [lindex [dict get $far_pins $name] 1] slew_max] >= [get_property $pin slew_max]} continue
+            dict set far_pins $name [list $net $pin $driver]
         }
-        set count [llength $loads]
-        insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
-            -buffer_name clkbuf_split_[llength $split_nets] -net_name clk_split_[llength $split_nets] \
-            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        if {![dict size $far_pins]} break
+        dict for {name far} $far_pins {
+            lassign $far net pin driver
+            lappend split_nets $name
+            lassign [pin_location $pin] far_x far_y
+            set loads {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                lassign [pin_location $load] x y
+                if {abs($x - $far_x) + abs($y - $far_y) > $reach} continue
+                lappend loads $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [llength $loads]
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
+            lassign [pin_location $driver] driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $reach} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+            insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
+                -buffer_name clkbuf_split_[llength $split_nets] -net_name clk_split_[llength $split_nets] \
+                -location [list $x $y]
+        }
     }
     puts "cts: [llength $split_nets] clock nets split for slew"
     detailed_placement

@@ -48,7 +48,9 @@ if {$step eq "eco"} {
                 -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
         }
         puts "route: $port_buffers input ports buffered"
-        repair_timing -hold -hold_margin 3
+        # Hold inside the tile reads 4 to 6 ps worse in flat timing than
+        # alone, so the tile keeps 10 ps at FF.
+        repair_timing -hold -hold_margin 10
         set result routed_hold
     } else {
         # Buffering fails here on nets that have no global route tree,

@@ -20,6 +20,16 @@ set clock_tree_built 1
 set ::tile_abstract_view 1
 read_checked_sdc $::env(CLOCK_SDC)
 
+source flow/tile/view_conditions.tcl
+set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk]
+
+# The extraction in memory does not reach the timer, so the written
+# SPEF is read back, and after the constraints, since a load set later
+# is timed wrongly until the parasitics are read again. A model without
+# them left out every wire of the tile (clock tree path at FF 97 ps,
+# against 144 to 159 ps in flat timing).
+read_spef $views_dir/fafnir_tile_final_$corner.spef
+
 write_timing_model -library_name fafnir_tile_final_[string tolower $corner] -cell_name fafnir_tile \
     $views_dir/fafnir_tile_final_$corner.lib
 
