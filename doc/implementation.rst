@@ -422,8 +422,9 @@ strip, and the pin edges and lane order.
 Run ``top-p9`` was placed with the tile of run ``tile-w5-p5``, which
 was 0.54 um taller than that of run ``tile-w5-p6``. With 28,992 cells in
 each tile of run ``tile-w5-p6`` and the 7,627 of run ``top-p9`` beside
-them, the design holds about 471,500 cells as placed, taps aside,
-against the 440,000 of the plan.
+them, the design holds about 471,500 cells as placed, taps aside. The
+planned size is 487,515 cells as placed at a fourth-power width of 5
+(Fafnir-CPR carrier phase recovery, section 4.1).
 
 
 10. Level targets
@@ -556,3 +557,120 @@ SLVT, LVT and RVT shares                  8.3%, 21.7%, 70.1%
 leakage at TT, tiles aside                15.8 uW
 ========================================  ==============================
 
+13. Timing exceptions
+=====================
+
+Every timing exception of both levels and both modes is listed in the
+table below, in the order of the constraint files. No multicycle path,
+minimum delay, clock group or disabled arc is set at either level.
+
+The endpoints were counted with OpenSTA on the final netlists of runs
+``tile-w5-r4`` and ``top-route-7``, the top with the tile's timing
+view. An exception covers the endpoints of the paths that its ``-from``
+and ``-to`` select, each endpoint counted once (``find_timing_paths``
+with one path to each endpoint). A hold false
+path was counted in the same way on the hold side once it was unset. The
+reset ports have no input delay and so no hold path, and their hold
+false paths are counted with the path of the bound beside them. Case
+analysis covers the endpoints that become timed when it is unset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 22 28
+
+   * - Level, mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - tile, func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 3,048: SE of the 3,025 scan flops and of the 23 clock gates
+     - ``scan_en`` is held low in functional operation. Its edges are
+       timed in the shift mode.
+   * - tile, shift
+     - none
+     - .
+     - .
+   * - top, func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 988: SE of the top's own scan flops
+     - As in the tile.
+   * - top, func
+     - ``set_max_delay 444 -ignore_clock_latency -from [get_ports rst_n]``
+     - 1: first stage of the core reset synchronizer
+     - ``rst_n`` is asynchronous. Half a core period keeps the wire from
+       the pin short.
+   * - top, func
+     - ``set_false_path -hold -from [get_ports rst_n]``
+     - 1, as above
+     - Hold has no meaning at an asynchronous pin.
+   * - top, func
+     - ``set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]``
+     - 1: first stage of the control reset synchronizer
+     - ``cfg_rst_n`` is asynchronous. Half a control period, as for
+       ``rst_n``.
+   * - top, func
+     - ``set_false_path -hold -from [get_ports cfg_rst_n]``
+     - 1, as above
+     - As for ``rst_n``.
+   * - top, func
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]``
+     - 258: the acknowledge and core reset synchronizers and the 256
+       snapshot register bits
+     - The clocks are asynchronous. Every crossing is a synchronizer or
+       a word that the synchronized handshake qualifies two cycles
+       later, and one core period bounds the skew between its bits.
+   * - top, func
+     - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]``
+     - 258, as above
+     - The capture edge is random.
+   * - top, func
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]``
+     - 513: the request synchronizer, the 256 slip counter bits (clear
+       command) and the 256 holding register bits (snapshot command)
+     - As from ``clk`` to ``cfg_clk``.
+   * - top, func
+     - ``set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]``
+     - 513, as above
+     - The capture edge is random.
+   * - top, shift
+     - ``set_max_delay 444 -ignore_clock_latency -from [get_ports rst_n]``
+     - 1, as in the functional mode
+     - The functional bound, so that the layout meets both modes alike.
+   * - top, shift
+     - ``set_false_path -hold -from [get_ports rst_n]``
+     - 1, as above
+     - As in the functional mode.
+   * - top, shift
+     - ``set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]``
+     - 1, as in the functional mode
+     - Bounded as in the functional mode.
+   * - top, shift
+     - ``set_false_path -hold -from [get_ports cfg_rst_n]``
+     - 1, as above
+     - As in the functional mode.
+   * - top, shift
+     - ``set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]``
+     - 541: the 258 of the functional mode and SE of the 283 ``cfg_clk``
+       scan flops
+     - The clocks stay asynchronous and no chain crosses. ``scan_en``
+       is timed on ``clk`` and reaches the ``cfg_clk`` flops, and it
+       settles within one shift period.
+   * - top, shift
+     - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]``
+     - 541, as above
+     - The capture edge is random.
+   * - top, shift
+     - ``set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]``
+     - 513, as in the functional mode
+     - As from ``clk`` to ``cfg_clk``.
+   * - top, shift
+     - ``set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]``
+     - 513, as above
+     - The capture edge is random.
+
+The path exceptions of the top cover 3,658 endpoints, against 12,296
+timed endpoints in the two modes (5,654 functional, 6,642 shift). Sign-off
+run ``top-full-4`` records the same count for each of them, and counts 17
+exceptions with the case analysis. Every exception covers only the
+endpoints that its reason names.

@@ -361,6 +361,19 @@ Tiles route on M1 to M5. The top routes signals up to M7 and carries
 power on M8 and M9, with M6 and M7 straps over the whole die. The 2%
 static drop per rail is shared as 0.3% in the tile and 1.7% at the top.
 
+4.1 Size
+--------
+
+The design is planned at 487,515 cells as placed, taps and fill aside:
+sixteen tiles of 29,997 cells (run ``tile-w5-r4``) and 7,563 cells of
+the top's own (run ``top-route-7``). The fourth-power input width sets
+the size of the tile more than any other choice, and the design uses
+the smallest accepted width, ``FOURTH_POWER_BITS`` = 5. Trial synthesis
+gave 29,400 cells a tile at width 5 and 36,171 at width 6, which would
+bring the design to about 584,000 cells at synthesis (run record "Width
+trials of the fourth-power input"). The first estimate of about 440,000
+cells as placed came before those trials.
+
 5. Clocking and test
 ====================
 

@@ -584,8 +584,27 @@ section 6.1.
        bypassed, the SI of the next flop taking the SI net of the
        bypassed one
      - chain 3 measured at 757 flops against 758 stitched
+   * - ``clock-slew-tile_func_TT``
+     - ``CLOCK_SLEW_SDC`` names copies of the constraints with a
+       clock-path limit of 20 ps
+     - 429 of 4,479 clock pins over the limit, worst 58.7 ps
+   * - ``clock-slew-tile_func_TT``
+     - copies of the constraints without the
+       ``set_max_transition -clock_path`` line
+     - ``no set_max_transition -clock_path`` and the file name
+   * - ``clock-slew-tile_func_TT``
+     - constraints that set the limits and no clock
+     - ``no clock pin found`` and 3,025 register clock pins outside
+       every clock tree
+   * - ``clock-slew-tile_func_TT``
+     - ``CLOCK_SLEW_TILE_VIEWS`` names a folder that does not exist
+     - the missing netlist's name
+   * - ``clock-slew-tile_func_TT``
+     - ``CHECKS_TIMEOUT`` of 3 s
+     - ``session ended early with status 124``
 
-In every case the script exited with status 1 and make with status 2.
+In every case make exited with status 2. The script exited with status
+1, except in the time-out, where ``timeout`` ended the session.
 
 7. RTL freeze
 =============

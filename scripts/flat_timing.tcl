@@ -90,6 +90,88 @@ dict for {label arguments} $groups {
         }
     }
 }
+# ------------------------------------------------------------------
+# Clock arrival at the port registers
+# ------------------------------------------------------------------
+# The registers behind every data pin of tile 0 stand for those of each
+# tile. Clock and scan enable reach every flop, so they are left out.
+proc mean_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set port_registers {}
+foreach pin [get_pins {g_tile\[0\].u_tile/*}] {
+    set name [get_property $pin lib_pin_name]
+    if {$name in {clk scan_en}} continue
+    if {[get_property $pin direction] eq "input"} {
+        set ends [get_fanout -from $pin -endpoints_only -flat]
+    } else {
+        set ends [get_fanin -to $pin -startpoints_only -flat]
+    }
+    foreach end $ends {
+        set cell [get_cells -quiet -of_objects $end]
+        if {![llength $cell] || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+        dict set port_registers [string range [get_full_name $cell] [string length {g_tile[0].u_tile/}] end] 1
+    }
+}
+set port_registers [dict keys $port_registers]
+set top_registers {}
+foreach pin [all_registers -clock_pins -clock clk] {
+    if {![string match {g_tile*} [get_full_name $pin]]} { lappend top_registers $pin }
+}
+if {![llength $port_registers] || ![llength $top_registers]} {
+    puts "FAIL  no port registers or top registers found"
+    exit 1
+}
+
+# Hierarchical pins carry no arrival, so each tile's clock is read at
+# the inputs that its clk port drives, as the tile's own session does.
+set all_times {}
+set below_pin {}
+set pin_slews {}
+foreach tile [lsort -integer [lmap pin [get_pins {g_tile*/clk}] { regsub {.*g_tile\[([0-9]+)\].*} [get_full_name $pin] {\1} }]] {
+    set clock_inputs {}
+    foreach pin [get_pins -of_objects [get_nets [format {g_tile\[%d\].u_tile/clk} $tile]] -filter "direction == input"] {
+        if {![get_property $pin is_hierarchical]} { lappend clock_inputs $pin }
+    }
+    if {![llength $clock_inputs]} {
+        puts "FAIL  no clock inputs in tile $tile"
+        exit 1
+    }
+    set pin_early [tcl::mathfunc::min {*}[lmap pin $clock_inputs { get_property $pin arrival_min_rise }]]
+    set pin_late  [tcl::mathfunc::max {*}[lmap pin $clock_inputs { get_property $pin arrival_max_rise }]]
+    lappend pin_slews {*}[lmap pin $clock_inputs { get_property $pin slew_max }]
+    foreach register $port_registers {
+        set clock_pin [get_pins -quiet [format {g_tile\[%d\].u_tile/%s/CLK} $tile [string map {[ \\[ ] \\]} $register]]]
+        if {![llength $clock_pin]} {
+            puts "FAIL  tile $tile has no register $register"
+            incr misses
+            continue
+        }
+        lappend all_times [mean_arrival $clock_pin]
+        lappend below_pin [expr {[get_property $clock_pin arrival_min_rise] - $pin_early}] \
+                          [expr {[get_property $clock_pin arrival_max_rise] - $pin_late}]
+    }
+}
+set top_times [lmap pin $top_registers { mean_arrival $pin }]
+lappend all_times {*}$top_times
+set spread [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]
+set early_below [tcl::mathfunc::min {*}[lmap {early late} $below_pin { set early }]]
+set late_below  [tcl::mathfunc::max {*}[lmap {early late} $below_pin { set late }]]
+set line [format "%-36s %-6s %9.1f ps" "clock spread, port and top registers" "max 30" $spread]
+puts $handle $line
+puts $handle [format "port registers        %d in each tile, top registers %d" [llength $port_registers] [llength $top_registers]]
+puts $handle [format "tile clock inputs to port registers, early %.1f ps, late %.1f ps" $early_below $late_below]
+puts $handle [format "tile clock input slew %.1f to %.1f ps" [tcl::mathfunc::min {*}$pin_slews] [tcl::mathfunc::max {*}$pin_slews]]
+puts $handle [format "mean arrival, port registers %.1f to %.1f ps, top registers %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}[lrange $all_times 0 end-[llength $top_times]]] [tcl::mathfunc::max {*}[lrange $all_times 0 end-[llength $top_times]]] \
+    [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times]]
+if {$spread > 30} {
+    puts "FAIL  $line"
+    incr misses
+} else {
+    puts "pass  $line"
+}
+
 close $handle
 report_checks -path_delay min_max -group_path_count 5 -digits 1 >> $::env(REPORT)
 
