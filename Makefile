@@ -46,6 +46,7 @@ include flow/tile_finish.mk
 include flow/top.mk
 include flow/top_finish.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Early sign-off of constraints and taps
@@ -84,7 +85,7 @@ flat-timing:
 	@status=0; pids=""; \
 	for corner in SS FF; do for mode in func shift; do \
 	    ( CORNER=$$corner MODE=$$mode THREADS=2 TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	      TOP_SPEF=build/fafnir_cpr/routed_$$corner.spef TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	      TOP_SPEF=build/fafnir_cpr/recovered_$$corner.spef TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	      TILE_SPEF=build/fafnir_tile/views/fafnir_tile_final_$$corner.spef \
 	      REPORT=build/checks/flat_timing/$${mode}_$$corner.txt \
 	      timeout 3600 sta -exit scripts/flat_timing.tcl > build/checks/flat_timing/$${mode}_$$corner.log 2>&1 ) & \
@@ -103,11 +104,12 @@ signoff:
 	$(MAKE) tile-final tile-final-views top-final top-route || status=1; \
 	$(SIGNOFF) run signoff/fafnir_tile.toml --out build/signoff/fafnir_tile || status=1; \
 	$(SIGNOFF) run signoff/fafnir_cpr.toml --out build/signoff/fafnir_cpr || status=1; \
-	$(MAKE) four-state flat-timing || status=1; \
+	$(MAKE) -k four-state flat-timing clock-slew || status=1; \
 	$(MAKE) scan-shift SCAN_TILE_ODB=build/fafnir_tile/final.odb SCAN_TOP_ODB=build/fafnir_cpr/final.odb || status=1; \
 	$(MAKE) level-targets || status=1; \
 	JUDGE_UTIL=0 $(MAKE) level-targets TILE_TARGET_ODB=build/fafnir_tile/final.odb TOP_TARGET_ODB=build/fafnir_cpr/final.odb \
 	    TILE_TARGET_LIB=build/fafnir_tile/views/fafnir_tile_final_TT.lib || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

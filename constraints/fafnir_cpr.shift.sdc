@@ -29,6 +29,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# ------------------------------------------------------------------
+# Transition limits
+# ------------------------------------------------------------------
+
+# Data pins keep the Liberty limit. The clock trees are built to 60 ps at
+# the slow corner, and make signoff reads every clock pin against it.
+set_max_transition 320 [current_design]
+set_max_transition 60 -clock_path [all_clocks]
+
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports *]
 

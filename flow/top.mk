@@ -17,11 +17,12 @@ TILE_VIEWS  ?= build/fafnir_tile/views
 tile_view    = $(firstword $(wildcard $(TILE_VIEWS)/fafnir_tile_final$(1)) $(TILE_VIEWS)/fafnir_tile$(1))
 TILE_LEF    ?= $(call tile_view,.lef)
 TILE_LIB_SS ?= $(call tile_view,_SS.lib)
+TILE_LIB_TT ?= $(call tile_view,_TT.lib)
 TILE_LIB_FF ?= $(call tile_view,_FF.lib)
 TOP_TILE    := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
 TOP_ENV     := TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
-               TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
+               TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_TT=$(TILE_LIB_TT) TILE_LIB_FF=$(TILE_LIB_FF)
 
 .PHONY: top-synth top-floorplan top-place top-check top-ci top-clean FORCE
 

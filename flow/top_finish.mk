@@ -9,17 +9,19 @@ TOP_LEFS      := $(addprefix $(TOP_PLATFORM)/lef/, \
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 TILE_GDS      ?= build/fafnir_tile/final.gds
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-recover top-final
 
-top-cts:   $(TOP_BUILD)/cts.odb
-top-route: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/reports/route_timing_SS.txt
+top-cts:     $(TOP_BUILD)/cts.odb
+top-route:   $(TOP_BUILD)/recovered.odb $(TOP_BUILD)/reports/route_timing_SS.txt
+top-recover: $(TOP_BUILD)/recovered.odb
 top-final: $(TOP_BUILD)/final.gds
 
 $(eval $(call top_stamp,cts,flow/top/cts.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/placed.odb $(TOP_TILE)))
 $(eval $(call top_stamp,route,flow/top/route.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/cts.odb $(TOP_TILE)))
 $(eval $(call top_stamp,route_eco,flow/top/route_eco.tcl flow/top/route_check.tcl flow/common/eco_route.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/routed_first.odb $(TOP_TILE)))
-$(eval $(call top_stamp,route_check,flow/top/route_check.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/routed.odb $(TOP_TILE)))
-$(eval $(call top_stamp,finish,flow/top/finish.tcl flow/top/stream.py flow/top/picture.py $(TOP_COMMON),$(TOP_BUILD)/routed.odb $(TOP_TILE) $(TILE_GDS)))
+$(eval $(call top_stamp,recover,flow/top/recover.tcl flow/common/vt_recover.tcl flow/top/route_check.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/routed.odb $(TOP_TILE)))
+$(eval $(call top_stamp,route_check,flow/top/route_check.tcl flow/top/reports.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/recovered.odb $(TOP_TILE)))
+$(eval $(call top_stamp,finish,flow/top/finish.tcl flow/top/stream.py flow/top/picture.py $(TOP_COMMON),$(TOP_BUILD)/recovered.odb $(TOP_TILE) $(TILE_GDS)))
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -51,20 +53,31 @@ $(TOP_BUILD)/routed_first.odb: $(TOP_BUILD)/stamps/route.sha256
 	$(call top_run,route_hold_slow,env ROUTE_STEP=hold_slow CORNER=SS openroad -exit -no_init flow/top/route.tcl,$(TOP_BUILD)/route_hold_slow.odb)
 	$(call top_run,route_detail,env ROUTE_STEP=detail CORNER=SS openroad -exit -no_init flow/top/route.tcl,$@)
 
-# The clock balance, slews and setup at the slow corner, then hold at the
-# fast one, are repaired on the parasitics extracted from the database
-# before each round.
+# The clock balance and setup at the slow corner, hold at the fast one,
+# then slews and setup at the slow one again, each repaired on the
+# parasitics extracted from the database before the round.
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/stamps/route_eco.sha256
 	$(call top_run,route_first_check_ss,env ROUTE_DB=routed_first CORNER=SS openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_first_SS.spef)
-	$(call top_run,route_eco_ss,env ROUTE_STEP=eco CORNER=SS openroad -exit -no_init flow/top/route_eco.tcl,$(TOP_BUILD)/routed_setup.odb)
-	$(call top_run,route_setup_check_ff,env ROUTE_DB=routed_setup CORNER=FF openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_setup_FF.spef)
-	$(call top_run,route_eco_ff,env ROUTE_STEP=eco CORNER=FF openroad -exit -no_init flow/top/route_eco.tcl,$@)
-	@grep -H -E '^(tns|wns|worst slack)' $(TOP_BUILD)/reports/route_first_timing_SS.txt $(TOP_BUILD)/reports/route_setup_timing_FF.txt
+	$(call top_run,route_eco_balance,env ROUTE_STEP=eco ECO_ROUND=balance CORNER=SS openroad -exit -no_init flow/top/route_eco.tcl,$(TOP_BUILD)/routed_balanced.odb)
+	$(call top_run,route_balanced_check_ff,env ROUTE_DB=routed_balanced CORNER=FF openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_balanced_FF.spef)
+	$(call top_run,route_eco_hold,env ROUTE_STEP=eco ECO_ROUND=hold CORNER=FF openroad -exit -no_init flow/top/route_eco.tcl,$(TOP_BUILD)/routed_hold.odb)
+	$(call top_run,route_hold_check_ss,env ROUTE_DB=routed_hold CORNER=SS openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_hold_SS.spef)
+	$(call top_run,route_eco_slew,env ROUTE_STEP=eco ECO_ROUND=slew CORNER=SS openroad -exit -no_init flow/top/route_eco.tcl,$@)
+	@grep -H -E '^(tns|wns|worst slack)' $(TOP_BUILD)/reports/route_first_timing_SS.txt \
+	    $(TOP_BUILD)/reports/route_balanced_timing_FF.txt $(TOP_BUILD)/reports/route_repaired_hold_timing_SS.txt
 
-# Timing on extracted parasitics, one corner a session
-$(TOP_BUILD)/reports/route_timing_SS.txt $(TOP_BUILD)/reports/route_timing_FF.txt &: $(TOP_BUILD)/stamps/route_check.sha256
-	$(call top_run,route_check_ss,env CORNER=SS openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/reports/route_timing_SS.txt)
-	$(call top_run,route_check_ff,env CORNER=FF openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/reports/route_timing_FF.txt)
+# Leakage recovery on the routed check's parasitics at the slow corner.
+# Flavours share a footprint, so the wires stay.
+$(TOP_BUILD)/recovered.odb: $(TOP_BUILD)/stamps/recover.sha256
+	$(call top_run,route_check_routed_ss,env ROUTE_DB=routed CORNER=SS openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/routed_SS.spef)
+	$(call top_run,recover,env CORNER=SS openroad -exit -no_init flow/top/recover.tcl,$@)
+
+# Timing of the final database on extracted parasitics, one corner a
+# session
+$(TOP_BUILD)/reports/route_timing_SS.txt $(TOP_BUILD)/reports/route_timing_TT.txt $(TOP_BUILD)/reports/route_timing_FF.txt &: $(TOP_BUILD)/stamps/route_check.sha256
+	$(call top_run,route_check_ss,env ROUTE_DB=recovered CORNER=SS openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/reports/route_timing_SS.txt)
+	$(call top_run,route_check_tt,env ROUTE_DB=recovered CORNER=TT openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/reports/route_timing_TT.txt)
+	$(call top_run,route_check_ff,env ROUTE_DB=recovered CORNER=FF openroad -exit -no_init flow/top/route_check.tcl,$(TOP_BUILD)/reports/route_timing_FF.txt)
 	@grep -H -E '^(tns|wns|worst slack)' $(TOP_BUILD)/reports/route_timing_SS.txt $(TOP_BUILD)/reports/route_timing_FF.txt
 
 # ------------------------------------------------------------------

@@ -103,49 +103,81 @@ if {$step eq "tree"} {
     set root [clock_buffer clk_root $clock_buffer_cell $middle_x [above 8]]
     drive $trunk [list [$root findITerm A]]
 
-    # Root to the branches between tiles 3 and 4 and between 11 and 12,
-    # through a repeater halfway on each side
-    set north_repeater [clock_buffer clk_repeater_0 $clock_buffer_cell $middle_x [above 6]]
-    set south_repeater [clock_buffer clk_repeater_1 $clock_buffer_cell $middle_x [above 10]]
-    drive $root [list [$north_repeater findITerm A] [$south_repeater findITerm A]]
+    # Below the root every hop is one pitch, so that a net spans at most
+    # two pitches of wire, and both halves of the tree have the same
+    # buffers. Nets of four pitches broke the 60 ps slew limit at SS on
+    # their wire alone. The root reaches the branches between tiles 3
+    # and 4 and between 11 and 12 through three repeaters each.
+    set north $root
+    set south $root
+    foreach {level north_k south_k} {0 7 9 1 6 10 2 5 11} {
+        set next_north [clock_buffer clk_repeater_n$level $clock_buffer_cell $middle_x [above $north_k]]
+        set next_south [clock_buffer clk_repeater_s$level $clock_buffer_cell $middle_x [above $south_k]]
+        if {$north eq $south} {
+            drive $root [list [$next_north findITerm A] [$next_south findITerm A]]
+        } else {
+            drive $north [list [$next_north findITerm A]]
+            drive $south [list [$next_south findITerm A]]
+        }
+        set north $next_north
+        set south $next_south
+    }
     set north_branch [clock_buffer clk_branch_0 $clock_buffer_cell $middle_x [above 4]]
     set south_branch [clock_buffer clk_branch_1 $clock_buffer_cell $middle_x [above 12]]
-    drive $north_repeater [list [$north_branch findITerm A]]
-    drive $south_repeater [list [$south_branch findITerm A]]
+    drive $north [list [$north_branch findITerm A]]
+    drive $south [list [$south_branch findITerm A]]
 
-    # Branches to the four groups of four tiles, between tiles 1 and 2,
-    # 5 and 6, 9 and 10, 13 and 14
+    # Each branch reaches its two groups of four tiles, between tiles 1
+    # and 2, 5 and 6, 9 and 10, 13 and 14, through a repeater one pitch
+    # from each.
     set groups {}
     foreach {branch group} [list $north_branch 0 $north_branch 1 $south_branch 2 $south_branch 3] {
-        dict set groups $group [clock_buffer clk_group_$group $clock_buffer_cell $middle_x [above [expr {4 * $group + 2}]]]
+        set k [expr {4 * $group + 2}]
+        set near [expr {$group % 2 ? $k - 1 : $k + 1}]
+        set repeater [clock_buffer clk_repeater_g$group $clock_buffer_cell $middle_x [above $near]]
+        dict set groups $group [clock_buffer clk_group_$group $clock_buffer_cell $middle_x [above $k]]
+        dict lappend branch_loads $branch [$repeater findITerm A]
+        drive $repeater [list [[dict get $groups $group] findITerm A]]
     }
-    drive $north_branch [list [[dict get $groups 0] findITerm A] [[dict get $groups 1] findITerm A]]
-    drive $south_branch [list [[dict get $groups 2] findITerm A] [[dict get $groups 3] findITerm A]]
+    drive $north_branch [dict get $branch_loads $north_branch]
+    drive $south_branch [dict get $branch_loads $south_branch]
 
     # ------------------------------------------------------------------
     # Tile leaves
     # ------------------------------------------------------------------
-    # Each tile has a leaf buffer in the channel above it. A group's
-    # leaves lie 2, 1, 0 and 1 pitches from its buffer, so the nearer
-    # ones stand sideways by half the difference. Wire from the group
-    # buffer to every tile pin is then two pitches and half a channel.
-    set leaf_offset {0 0.5 1.0 0.5}
+    # Each pair of tiles has a buffer in the channel between them, one
+    # pitch from each of its two group's pair buffers. The pair's upper
+    # leaf stands in the channel above its tile, one pitch up, and the
+    # lower one in the pair's own channel, one pitch sideways, so that
+    # wire from the pair buffer to either leaf is one pitch. A group
+    # buffer driving four leaves over four pitches of wire gave 97 ps at
+    # the far leaves at SS.
+    set pairs {}
+    for {set pair 0} {$pair < 8} {incr pair} {
+        dict set pairs $pair [clock_buffer clk_pair_$pair $clock_buffer_cell $middle_x [above [expr {2 * $pair + 1}]]]
+    }
     set leaves {}
+    set leaf_x {}
     for {set k 0} {$k < 16} {incr k} {
-        set offset [expr {[lindex $leaf_offset [expr {$k % 4}]] * $pitch}]
-        set side [expr {$k % 2 ? 1 : -1}]
-        set leaf [clock_buffer clk_leaf_$k $clock_buffer_cell [expr {$middle_x + $side * $offset}] [above $k]]
+        set x [expr {$k % 2 ? $middle_x + $pitch : $middle_x}]
+        set leaf [clock_buffer clk_leaf_$k $clock_buffer_cell $x [above $k]]
         drive $leaf [list [[lindex $tiles $k] findITerm clk]]
         lappend leaves $leaf
+        lappend leaf_x $x
+    }
+    for {set pair 0} {$pair < 8} {incr pair} {
+        drive [dict get $pairs $pair] [list [[lindex $leaves [expr {2 * $pair}]] findITerm A] \
+                                            [[lindex $leaves [expr {2 * $pair + 1}]] findITerm A]]
     }
 
     # ------------------------------------------------------------------
     # Top register taps
     # ------------------------------------------------------------------
-    # The top's registers take their clock from a tap at leaf level, so
-    # a delay chain can bring them to the arrival of the tile registers.
-    # The registers beside a tile take the tap of that tile, and those
-    # of the top strip take a tap of their own above tile 0.
+    # The top's registers take their clock from a tap on the output of a
+    # tile's leaf, so a delay chain can bring them to the arrival of the
+    # tile registers. The registers beside a tile take the tap of that
+    # tile, and those of the top strip take a tap of their own on the
+    # leaf of tile 0, so that the leaves' input nets carry no taps.
     set strip_bottom [[[lindex $tiles 0] getBBox] yMax]
     set tile_registers {}
     set strip_registers {}
@@ -166,9 +198,7 @@ if {$step eq "tree"} {
 
     set taps {}
     dict for {k registers} $tile_registers {
-        set offset [expr {[lindex $leaf_offset [expr {$k % 4}]] * $pitch}]
-        set side [expr {$k % 2 ? 1 : -1}]
-        set tap [clock_buffer clk_tap_$k $clock_buffer_cell [expr {$middle_x + $side * $offset}] [above $k]]
+        set tap [clock_buffer clk_tap_$k $clock_buffer_cell [lindex $leaf_x $k] [above $k]]
         drive $tap $registers
         dict set taps $k $tap
     }
@@ -177,14 +207,13 @@ if {$step eq "tree"} {
     puts "cts: [llength $strip_registers] registers in the top strip, [llength [concat {*}[dict values $tile_registers]]] beside the tiles"
 
     for {set group 0} {$group < 4} {incr group} {
-        set loads {}
-        for {set k [expr {4 * $group}]} {$k < 4 * $group + 4} {incr k} {
-            lappend loads [[lindex $leaves $k] findITerm A]
-            if {[dict exists $taps $k]} { lappend loads [[dict get $taps $k] findITerm A] }
-        }
-        if {$group == 0} { lappend loads [$strip_tap findITerm A] }
-        drive [dict get $groups $group] $loads
+        drive [dict get $groups $group] [list [[dict get $pairs [expr {2 * $group}]] findITerm A] \
+                                              [[dict get $pairs [expr {2 * $group + 1}]] findITerm A]]
     }
+    dict for {k tap} $taps {
+        [$tap findITerm A] connect [[[lindex $leaves $k] findITerm Y] getNet]
+    }
+    [$strip_tap findITerm A] connect [[[lindex $leaves 0] findITerm Y] getNet]
     detailed_placement
     foreach inst [$block getInsts] {
         if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
@@ -211,12 +240,9 @@ if {$step eq "local"} {
     }
 
     # The tree builder sees only the register taps and cfg_clk, so the
-    # column tree stays as placed. It is built to a clock slew of 60 ps
-    # at the slow corner, which leaves a margin at the typical one. No
-    # wide-spacing rule goes on its nets, because global routing had to
-    # drop it again on the delay chains to clear the strip.
-    set clock_slew_limit 60
-    set_max_transition $clock_slew_limit -clock_path [all_clocks]
+    # column tree stays as placed. No wide-spacing rule goes on its nets,
+    # because global routing had to drop it again on the delay chains to
+    # clear the strip.
     clock_tree_synthesis \
         -clk_nets [concat $tap_nets cfg_clk] \
         -root_buf BUFx12f_ASAP7_75t_SL \
@@ -242,8 +268,14 @@ if {$step eq "balance"} {
     set block [ord::get_db_block]
     set tiles [column_tiles]
 
+    # Routing added up to 7 ps to the estimated clock slews, so the tree
+    # is held to the limit less 8 ps here.
+    repair_clock_slew 52 {estimate_parasitics -placement}
     balance_clock {estimate_parasitics -placement}
     detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
     global_connect
     estimate_parasitics -placement
     report_clock_balance $build/reports/cts_clock_tree_balanced.txt
@@ -259,7 +291,6 @@ if {$step eq "repair"} {
     open_checkpoint $build/cts_balanced.odb
     report_corner_timing $build/reports/cts_before_repair.txt
 
-    set_max_transition 320 [current_design]
     repair_design
     repair_timing -setup -setup_margin 5 -repair_tns 100
     detailed_placement
@@ -278,7 +309,6 @@ if {$step eq "repair"} {
 # at the fast corner, so each corner has a session of its own.
 if {$step eq "hold"} {
     open_checkpoint $build/cts_slow.odb
-    set_max_transition 320 [current_design]
     report_corner_timing $build/reports/cts_hold_before.txt
 
     # scan_en is freed of its case analysis for the repair, so that its
@@ -297,7 +327,6 @@ if {$step eq "hold"} {
 # ------------------------------------------------------------------
 if {$step eq "check"} {
     open_checkpoint $build/cts.odb
-    set_max_transition 320 [current_design]
     report_corner_timing $build/reports/cts_timing_$corner.txt
     report_clock_balance $build/reports/cts_clock_tree_$corner.txt
 }

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 source flow/top/views.tcl
 
-read_db $build/routed.odb
+read_db $build/recovered.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 

@@ -171,11 +171,6 @@ if {[llength $loose]} {
 # ------------------------------------------------------------------
 estimate_parasitics -placement
 
-# The tile's timing model gives its input pins no slew limit, so the
-# kit's limit is set on the whole design. Otherwise the column wires
-# into the tiles are left without repeaters.
-set_max_transition 320 [current_design]
-
 # scan_en is a constant of the functional mode, which repair skips. It
 # is freed for the repair alone, so its column net gets repeaters.
 unset_case_analysis [get_ports scan_en]

@@ -55,9 +55,100 @@ proc mean_arrival {names} {
     return [expr {$sum / [llength $names]}]
 }
 
+# Worst slew at the loads of a clock buffer's output, in ps
+proc output_slew {cell} {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    return [tcl::mathfunc::max 0 {*}[lmap pin [get_pins -of_objects $net -filter "direction == input"] { get_property $pin slew_max }]]
+}
+
+# Clock pins whose slew exceeds the target, in ps
+proc slow_clock_pins {target} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slew_max] > $target} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc cell_location {cell} {
+    lassign [[sta::sta_to_db_inst $cell] getOrigin] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# A clock buffer whose loads exceed the slew target takes the next
+# larger size, for up to three rounds, and is freed for legalization. Where the largest is not enough
+# the wire is too long, and the loads near its far end get a buffer of
+# their own, halfway along when they lie far from the driver.
+proc repair_clock_slew {target refresh} {
+    set larger {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
+    set upsized 0
+    for {set round 0} {$round < 3} {incr round} {
+        uplevel #0 $refresh
+        set drivers {}
+        foreach pin [slow_clock_pins $target] {
+            set outputs [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $outputs]} { dict set drivers [get_full_name $outputs] [get_cells -of_objects $outputs] }
+        }
+        set resized 0
+        dict for {name driver} $drivers {
+            if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} [get_property $driver ref_name] -> size flavour]} continue
+            if {![dict exists $larger $size]} continue
+            [sta::sta_to_db_inst $driver] setPlacementStatus PLACED
+            replace_cell $driver [dict get $larger $size]_$flavour
+            incr resized
+        }
+        incr upsized $resized
+        if {!$resized} break
+    }
+
+    set reach 20.0
+    set split 0
+    for {set round 0} {$round < 3} {incr round} {
+        uplevel #0 $refresh
+        set far_pins {}
+        foreach pin [slow_clock_pins $target] {
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {![llength $driver]} continue
+            set name [get_full_name $net]
+            if {[dict exists $far_pins $name] && [get_property [lindex [dict get $far_pins $name] 1] slew_max] >= [get_property $pin slew_max]} continue
+            dict set far_pins $name [list $net $pin $driver]
+        }
+        if {![dict size $far_pins]} break
+        dict for {name far} $far_pins {
+            lassign $far net pin driver
+            lassign [cell_location [get_cells -of_objects $pin]] far_x far_y
+            set loads {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                lassign [cell_location [get_cells -of_objects $load]] x y
+                if {abs($x - $far_x) + abs($y - $far_y) > $reach} continue
+                lappend loads $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set x [expr {$sum_x / [llength $loads]}]
+            set y [expr {$sum_y / [llength $loads]}]
+            lassign [cell_location [get_cells -of_objects $driver]] driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $reach} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+            incr split
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+                -buffer_name clk_slew_$split -net_name clk_slew_net_$split
+        }
+    }
+    uplevel #0 $refresh
+    puts "clock: $upsized clock buffers upsized and $split clock nets split for slew"
+}
+
 # Balances the column tree on the session's parasitics: each early tile
 # leaf takes the weakest size that brings its tile pin nearer the latest
-# one, and each register tap then gets delay buffers until its registers
+# one, and each register tap then gets delay buffers ahead of it, so
+# that the tap still drives the long wire to its registers, until they
 # are within half a buffer of the tile registers' mean arrival (tile pin
 # plus the tile's insertion from its view). The refresh script updates
 # the parasitics after each change: estimates before routing, nothing
@@ -74,7 +165,9 @@ proc balance_clock {refresh} {
     # Equal wire does not give equal delay here, because the leaves on
     # the long side of a group share its upper wire. Each early leaf,
     # the earliest first, takes the weakest size that brings its tile
-    # pin nearer the latest one.
+    # pin nearer the latest one and keeps its loads within the slew
+    # target, 8 ps under the limit, since routing adds up to 7 ps.
+    set ::clock_slew_target 52
     set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
     set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
     set times [lmap pin $tile_pins { arrival $pin }]
@@ -94,7 +187,7 @@ proc balance_clock {refresh} {
             replace_cell $leaf ${size}_ASAP7_75t_SL
             uplevel #0 $refresh
             set trial [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
-            if {$trial >= $error} break
+            if {$trial >= $error || [output_slew $leaf] > $::clock_slew_target} break
             set error $trial
             set kept [get_property $leaf ref_name]
         }
@@ -113,10 +206,8 @@ proc balance_clock {refresh} {
         set target [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { arrival $pin }]] / 16.0 + $insertion}]
         dict for {tap names} $tap_registers {
             if {[mean_arrival $names] + $delay_step / 2 >= $target} continue
-            set net [get_nets [[[$tap findITerm Y] getNet] getName]]
             lassign [$tap getLocation] x y
-            insert_buffer -buffer_cell $delay_buffer_cell \
-                -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+            insert_buffer -buffer_cell $delay_buffer_cell -load_pins [get_pins [$tap getName]/A] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name "[$tap getName]_delay" -net_name "[$tap getName]_delay_net"
             incr added
@@ -125,7 +216,7 @@ proc balance_clock {refresh} {
         if {!$late} break
         uplevel #0 $refresh
     }
-    puts "clock: $added delay buffers after the register taps"
+    puts "clock: $added delay buffers ahead of the register taps"
 }
 
 # Clock pins of the tiles and of the top's registers, by group

@@ -39,7 +39,6 @@ if {$step eq "global"} {
     # cannot see, so setup repair may not remove buffers.
     estimate_parasitics -global_routing
     report_corner_timing $build/reports/route_global_timing_before.txt
-    set_max_transition 320 [current_design]
     repair_design
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
     global_route -start_incremental
@@ -60,7 +59,6 @@ if {$step eq "hold"} {
     set_global_routing_layer_adjustment M4-M7 0.0
     global_route -resistance_aware
     estimate_parasitics -global_routing
-    set_max_transition 320 [current_design]
     report_corner_timing $build/reports/route_global_timing_FF_before.txt
     # scan_en is freed of its case analysis for the repair, so that its
     # paths to the scan flops of the shift mode get hold buffers too.
@@ -89,7 +87,6 @@ if {$step eq "hold_slow"} {
     set_global_routing_layer_adjustment M4-M7 0.0
     global_route -resistance_aware
     estimate_parasitics -global_routing
-    set_max_transition 320 [current_design]
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 3
     set_case_analysis 0 [get_ports scan_en]

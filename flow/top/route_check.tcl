@@ -4,8 +4,8 @@
 source flow/top/views.tcl
 source flow/top/reports.tcl
 
-# The routed database, or an earlier one of the repair rounds
-set database routed
+# The recovered database, or an earlier one of the repair rounds
+set database recovered
 if {[info exists ::env(ROUTE_DB)]} { set database $::env(ROUTE_DB) }
 read_db $build/$database.odb
 source flow/common/design_setup.tcl
@@ -18,9 +18,8 @@ read_checked_sdc $::env(TOP_SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/${database}_$corner.spef
 read_spef $build/${database}_$corner.spef
-set prefix [dict get {routed route routed_first route_first routed_setup route_setup} $database]
+set prefix [dict get {recovered route routed route_routed routed_first route_first routed_balanced route_balanced routed_hold route_repaired_hold} $database]
 tee -quiet -file $build/reports/${prefix}_annotation_$corner.txt [list report_parasitic_annotation]
 
-set_max_transition 320 [current_design]
 report_corner_timing $build/reports/${prefix}_timing_$corner.txt
 report_clock_balance $build/reports/${prefix}_clock_tree_$corner.txt

@@ -23,17 +23,19 @@ proc open_checkpoint {odb} {
 # spread of the effective arrivals: each tile pin plus the tile's
 # insertion from its view, and each top register. While the earliest of
 # them is a tile pin, its leaf takes the size that lifts it and gives
-# the narrowest spread, no more than a picosecond wider than before;
+# the narrowest spread, no more than a picosecond wider than before,
+# among the sizes that keep its loads under 56 ps;
 # while it is a top register half a buffer before the rest of its tap's
 # group, it gets a delay buffer of its own, and while it is a register
-# tap, the tap gets a delay buffer if its group still ends before the
-# latest arrival. The search ends when no move applies, or after 40
-# moves.
+# tap, the tap gets a delay buffer ahead of it if its group still ends
+# before the latest arrival. The search ends when no move applies, or
+# after 40 moves.
 proc balance_routed_clock {} {
     set block [ord::get_db_block]
     set tiles [column_tiles]
     set insertion [tile_insertion]
     set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+    set slew_target 56
     set delay_buffer_cell BUFx4f_ASAP7_75t_SL
     set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
     set taps {}
@@ -94,6 +96,7 @@ proc balance_routed_clock {} {
                 set cell ${size}_ASAP7_75t_SL
                 if {$cell eq $kept} continue
                 replace_cell $leaf $cell
+                if {[output_slew $leaf] > $slew_target} continue
                 lassign [effective_range $tile_pins $insertion $taps] new_low new_high
                 if {$new_low > $low + 0.1 && $new_high - $new_low < $best_spread} {
                     set best $cell
@@ -112,13 +115,11 @@ proc balance_routed_clock {} {
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clk_register_delay -net_name clk_register_delay_net
         } else {
-            # A delay buffer after the tap, if its group still ends
+            # A delay buffer ahead of the tap, if its group still ends
             # before the latest arrival with it
             if {[dict get $ends $item] + 15.0 > $high} break
-            set net [get_nets [[[$item findITerm Y] getNet] getName]]
             lassign [$item getLocation] x y
-            set loads [get_pins -of_objects $net -filter "direction == input"]
-            insert_buffer -buffer_cell $delay_buffer_cell -load_pins $loads \
+            insert_buffer -buffer_cell $delay_buffer_cell -load_pins [get_pins [$item getName]/A] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name "[$item getName]_delay" -net_name "[$item getName]_delay_net"
         }
@@ -131,12 +132,10 @@ proc balance_routed_clock {} {
 # ------------------------------------------------------------------
 # Repair on extracted parasitics
 # ------------------------------------------------------------------
-# Slews and setup at the slow corner, then hold at the fast one, each
-# on the parasitics that a check session extracted from the database
-# before it. Setup is repaired by sizing alone, since buffering failed
-# on nets without a global route tree. Cells that repair left alone are
-# locked while the new and resized ones are legalized, and the top is
-# then routed again on its guides.
+# Setup is repaired by sizing alone, since buffering failed on nets
+# without a global route tree. Cells that repair left alone are locked
+# while the new and resized ones are legalized, and the top is then
+# routed again on its guides.
 
 # Legalizes the new and resized cells while every other cell is locked.
 # The tile's rounds give new cells a free site on each side; the delay
@@ -156,17 +155,20 @@ proc top_legalize {places} {
     check_placement -verbose
 }
 
+# Three rounds, each on the parasitics extracted from the database
+# before it: the clock balance and setup at SS, hold at FF, and slews
+# and setup at SS last, so that no later reroute moves a repaired slew.
 if {$step eq "eco"} {
-    set source [dict get {SS routed_first FF routed_setup} $corner]
-    set result [dict get {SS routed_setup FF routed} $corner]
+    set round $::env(ECO_ROUND)
+    set source [dict get {balance routed_first hold routed_balanced slew routed_hold} $round]
+    set result [dict get {balance routed_balanced hold routed_hold slew routed} $round]
     open_checkpoint $build/$source.odb
     read_spef $build/${source}_$corner.spef
-    set_max_transition 320 [current_design]
     report_corner_timing $build/reports/${source}_eco_before_$corner.txt
 
     set places [eco_places]
     global_route -start_incremental
-    if {$corner eq "SS"} {
+    if {$round eq "balance"} {
         # The routed clock spreads more than its placement estimate, so
         # the leaves and taps are balanced again on extracted parasitics.
         report_clock_balance $build/reports/${source}_clock_tree_before_balance_$corner.txt
@@ -174,28 +176,13 @@ if {$step eq "eco"} {
         report_clock_balance $build/reports/${source}_clock_tree_after_balance_$corner.txt
         repair_design
         repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-    } else {
+    } elseif {$round eq "hold"} {
         unset_case_analysis [get_ports scan_en]
-        repair_timing -hold -hold_margin 3
+        repair_timing -hold -hold_margin 5
         set_case_analysis 0 [get_ports scan_en]
-
-        # The tile's timing view understates the hold need of its rst_n
-        # pin: flat timing of run top-route-6 read -28.0 ps at FF from
-        # each per-tile reset register into the tile's rst_q_reg, where
-        # the top, on the views, read it met. Four BUFx2 before each
-        # tile's rst_n add about 45 ps at FF; the path has most of the
-        # cycle to spare at SS.
-        foreach tile [column_tiles] {
-            set pin [get_pins "[$tile getName]/rst_n"]
-            set box [[$tile findITerm rst_n] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {[$box yMax] + 1000}]
-            for {set k 0} {$k < 4} {incr k} {
-                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name reset_hold -net_name reset_hold_net
-            }
-        }
+    } else {
+        repair_design
+        repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
     }
     top_legalize $places
     eco_reroute $places $build/reports

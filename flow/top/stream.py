@@ -31,7 +31,8 @@ for name in ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "as
 tile_layout = pya.Layout()
 tile_layout.read(tile_gds)
 if tile_layout.dbu != layout.dbu:
-    sys.exit("stream: the tile's GDS has another database unit")
+    print("stream: the tile's GDS has another database unit")
+    sys.exit(1)
 source = tile_layout.cell("fafnir_tile")
 target = layout.cell("fafnir_tile")
 for index in tile_layout.layer_indexes():
