@@ -90,12 +90,13 @@ if {$step eq "tree"} {
     set clock_net [[$block findBTerm clk] getNet]
     set sinks [$clock_net getITerms]
 
-    # Trunk from the pin down the column centre, one buffer every second
-    # channel, to the root between tiles 7 and 8
+    # Trunk from the pin down the column centre, one buffer in every
+    # channel, to the root between tiles 7 and 8. Hops of two pitches
+    # read 67 ps at SS once routed.
     set trunk [clock_buffer clk_trunk_0 $clock_buffer_cell $middle_x [expr {[$core yMax] - 2 * $row_height}]]
     foreach load $sinks { $load disconnect }
     [$trunk findITerm A] connect $clock_net
-    foreach {level k} {1 2 2 4 3 6} {
+    foreach {level k} {1 1 2 2 3 3 4 4 5 5 6 6 7 7} {
         set next [clock_buffer clk_trunk_$level $clock_buffer_cell $middle_x [above $k]]
         drive $trunk [list [$next findITerm A]]
         set trunk $next
@@ -268,9 +269,12 @@ if {$step eq "balance"} {
     set block [ord::get_db_block]
     set tiles [column_tiles]
 
-    # Routing added up to 7 ps to the estimated clock slews, so the tree
-    # is held to the limit less 8 ps here.
-    repair_clock_slew 52 {estimate_parasitics -placement}
+    # Global routing takes the clock nets down to M4 as well, where the
+    # routed slews of long nets came out 1.6 times the estimate on M6.
+    # The slews are therefore repaired on an M4 estimate, to the limit
+    # less 8 ps, and the tree is balanced on the M6 estimate as before.
+    repair_clock_slew 52 {set_wire_rc -clock -layer M4; estimate_parasitics -placement}
+    set_wire_rc -clock -layer M6
     balance_clock {estimate_parasitics -placement}
     detailed_placement
     foreach inst [$block getInsts] {

@@ -77,7 +77,9 @@ proc cell_location {cell} {
 }
 
 # A clock buffer whose loads exceed the slew target takes the next
-# larger size, for up to three rounds, and is freed for legalization. Where the largest is not enough
+# larger size, for up to three rounds, and is freed for legalization.
+# The register taps keep their size, since a tap loads its tile's leaf
+# and a larger one delays that tile's clock pin. Where the largest is not enough
 # the wire is too long, and the loads near its far end get a buffer of
 # their own, halfway along when they lie far from the driver.
 proc repair_clock_slew {target refresh} {
@@ -93,7 +95,7 @@ proc repair_clock_slew {target refresh} {
         set resized 0
         dict for {name driver} $drivers {
             if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} [get_property $driver ref_name] -> size flavour]} continue
-            if {![dict exists $larger $size]} continue
+            if {![dict exists $larger $size] || [string match clk_tap_* $name]} continue
             [sta::sta_to_db_inst $driver] setPlacementStatus PLACED
             replace_cell $driver [dict get $larger $size]_$flavour
             incr resized
@@ -170,29 +172,35 @@ proc balance_clock {refresh} {
     set ::clock_slew_target 52
     set leaf_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
     set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
-    set times [lmap pin $tile_pins { arrival $pin }]
-    set latest [tcl::mathfunc::max {*}$times]
-    set order {}
-    for {set k 0} {$k < 16} {incr k} {
-        lappend order [list $k [expr {$latest - [lindex $times $k]}]]
-    }
-    foreach entry [lsort -real -decreasing -index 1 $order] {
-        set k [lindex $entry 0]
-        set leaf [get_cells clk_leaf_$k]
-        set error [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
-        set kept [get_property $leaf ref_name]
-        set now [lsearch $leaf_sizes [string map {_ASAP7_75t_SL {}} $kept]]
-        foreach size [lrange $leaf_sizes [expr {$now + 1}] end] {
-            if {$error < 1.0} break
-            replace_cell $leaf ${size}_ASAP7_75t_SL
-            uplevel #0 $refresh
-            set trial [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
-            if {$trial >= $error || [output_slew $leaf] > $::clock_slew_target} break
-            set error $trial
-            set kept [get_property $leaf ref_name]
+    # The latest pin moves as leaves are sized, so the sizing runs up to
+    # three passes.
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set times [lmap pin $tile_pins { arrival $pin }]
+        set latest [tcl::mathfunc::max {*}$times]
+        set order {}
+        for {set k 0} {$k < 16} {incr k} {
+            lappend order [list $k [expr {$latest - [lindex $times $k]}]]
         }
-        replace_cell $leaf $kept
-        uplevel #0 $refresh
+        foreach entry [lsort -real -decreasing -index 1 $order] {
+            set k [lindex $entry 0]
+            set leaf [get_cells clk_leaf_$k]
+            set error [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
+            set kept [get_property $leaf ref_name]
+            set now [lsearch $leaf_sizes [string map {_ASAP7_75t_SL {}} $kept]]
+            foreach size [lrange $leaf_sizes [expr {$now + 1}] end] {
+                if {$error < 1.0} break
+                replace_cell $leaf ${size}_ASAP7_75t_SL
+                uplevel #0 $refresh
+                set trial [expr {abs($latest - [arrival [lindex $tile_pins $k]])}]
+                if {$trial >= $error || [output_slew $leaf] > $::clock_slew_target} break
+                set error $trial
+                set kept [get_property $leaf ref_name]
+            }
+            replace_cell $leaf $kept
+            uplevel #0 $refresh
+        }
+        set times [lmap pin $tile_pins { arrival $pin }]
+        if {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] < 2.0} break
     }
     set times [lmap pin $tile_pins { arrival $pin }]
     puts [format "clock: tile clock pins within %.1f ps after leaf sizing" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
