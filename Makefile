@@ -98,10 +98,14 @@ flat-timing:
 # ------------------------------------------------------------------
 # Whole sign-off of every level, to GDS
 # ------------------------------------------------------------------
-# Every step runs, and make fails at the end if any step failed.
+# Every step runs, and make fails at the end if any step failed. The top
+# is made by a make of its own, which picks the routed tile's views once
+# they exist; one make for both levels had built the top on the placed
+# tile's views.
 signoff:
 	@status=0; \
-	$(MAKE) tile-final tile-final-views top-final top-route || status=1; \
+	$(MAKE) tile-final tile-final-views || status=1; \
+	$(MAKE) top-final top-route || status=1; \
 	$(SIGNOFF) run signoff/fafnir_tile.toml --out build/signoff/fafnir_tile || status=1; \
 	$(SIGNOFF) run signoff/fafnir_cpr.toml --out build/signoff/fafnir_cpr || status=1; \
 	$(MAKE) -k four-state flat-timing clock-slew || status=1; \
