@@ -610,8 +610,8 @@ In every case make exited with status 2. The script exited with status
 =============
 
 The RTL is frozen at commit ``9b1fb99``, the last change to ``rtl/``.
-The routed and signed-off tile of run ``tile-w5-r4`` and the routed top
-are built from it. The bench covers 100% of the lines and branches at
+The routed and signed-off tiles of runs ``tile-w5-r4`` and
+``tile-w5-r5`` and the routed tops are built from it. The bench covers 100% of the lines and branches at
 both levels (run ``coverage-1``, repeated in CI), and the mutants runs
 catch 30 of 30 at the top and 20 of 20 in the tile (run
 ``mutants-2``). No run of the flow calls for an RTL change: the

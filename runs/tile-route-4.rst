@@ -94,7 +94,9 @@ these (run record "Flat timing on the recovered levels").
 5. Sign-off
 ===========
 
-Sign-off run ``tile-full-5`` gave SIGNOFF PASS with 28 checks passed.
+Sign-off run ``tile-full-5`` gave SIGNOFF PASS with 28 checks passed,
+and run ``tile-full-6`` the same figures, recorded in
+``runs/signoff.csv``.
 Setup at SS is +0.9 ps (func), hold at FF +6.2 ps, static IR drop
 0.26% (1.82 mV) against 0.3%, DRC 0 and LVS clean. Leakage in its
 power run is 45.6 uW at TT.
