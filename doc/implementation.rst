@@ -438,62 +438,83 @@ missed target, a missing database, a cell without a threshold flavour
 or a power report without a leakage figure. It was seen to fail with
 the utilization target set to 40% and with a missing database.
 
-The figures of the placed and the routed databases of runs
-``tile-w5-r4`` and ``top-route-7`` are given in the table below.
-Utilization counts the standard cells and taps against the core outside
-the tiles; it is judged at placement only, where the target holds. The
-top has no utilization target, because its core is mostly the tile
-column and its channels. Leakage is that of the standard cells at TT,
-from the cells' Liberty figures, without the tiles at the top.
+Each level closes timing with LVT and SLVT used freely, and a leakage
+recovery stage then swaps cells toward RVT on the routed database
+(``flow/common/vt_recover.tcl``). It works at SS on the routed check's
+parasitics in passes from high slack to low (200, 100, 60, 30, 15 and
+8 ps through a cell's output). Each pass swaps SLVT and LVT cells of
+the same footprint to RVT, times the design again, and steps back one
+flavour at a time the cells of the pass on every path that falls under
+the margin (3 ps in the tile, 10 ps at the top) or below its slack
+before the pass, and on every net with a new slew or capacitance
+violator. Registers, clock gates and every cell of a clock network
+keep their flavour, so hold can only improve. Flavours share their
+footprint, so the wires stay, and every corner is timed again on a new
+extraction before fill and GDS.
 
-=======================  ===============  ===============  ===============  ===============  =====================
-Figure                   Tile, placed     Tile, routed     Top, placed      Top, routed      Target
-=======================  ===============  ===============  ===============  ===============  =====================
-cells                    29,997           31,811           7,563            8,032            .
-utilization              57.9%            61.1%            3.3%             3.5%             58% +/- 2 (tile, placed)
-SLVT share of cells      24.5%            25.3%            4.6%             8.3%             at most 25%
-LVT share of cells       14.7%            13.9%            22.9%            21.7%            .
-RVT share of cells       60.8%            60.9%            72.6%            70.1%            at least 30%
-leakage at TT            75.0 uW          101.4 uW         8.3 uW           15.8 uW          recorded
-=======================  ===============  ===============  ===============  ===============  =====================
+The figures before and after the recovery are given in the table
+below, from ``make level-targets`` on the routed and final databases.
+Leakage is that of the standard cells at TT, from the cells' Liberty
+figures, without the tiles at the top.
 
-These are figures of the first closure, before any leakage recovery.
-The routed tile's SLVT share is 0.3 points over its limit, from the
-clock tree, hold and repair cells, and ``make level-targets`` on the
-final databases fails on it. The sign-off power run of the tile gives
-97.2 uW of leakage at TT on its workload, against the 101.4 uW that the
-script sums from the cells' Liberty figures.
+=======================  =================  =================  =================  =================  ==============
+Figure                   Tile, routed       Tile, recovered    Top, routed        Top, recovered     Target
+=======================  =================  =================  =================  =================  ==============
+run                      ``tile-w5-r5``     ``tile-w5-r5``     ``top-route-9``    ``top-route-9``    .
+cells                    32,726             32,726             7,938              7,938              .
+SLVT share of cells      24.6%              6.6%               8.9%               4.5%               at most 25%
+LVT share of cells       13.5%              19.5%              20.9%              13.1%              .
+RVT share of cells       61.9%              73.9%              70.2%              82.4%              at least 30%
+leakage at TT            102.2 uW           52.0 uW            16.8 uW            12.5 uW            recorded
+setup at SS (flow)       +0.9 ps            +0.9 ps            +22.3 ps           +22.5 ps           met
+hold at FF (flow)        +6.2 ps            +6.2 ps            .                  +6.0 ps            met
+=======================  =================  =================  =================  =================  ==============
+
+The tile keeps 2,153 SLVT cells: 632 in the clock tree, which the
+recovery leaves alone, and mostly cells on the fourth power's and the
+arctangent's worst paths, which have 3.0 ps to spare at SS. The top
+keeps SLVT only in its clock tree. The whole block's standard-cell
+leakage at TT is 844.5 uW (sixteen tiles and the top's own
+cells), against 1,638 uW at the first closure (16 x 101.4 uW plus
+15.8 uW in runs ``tile-w5-r4`` and ``top-route-7``).
 
 11. Routed tile
 ===============
 
 The tile's clock tree is built from the ``clk`` pin at the middle of
-its north edge to the slew limit at SS, with hold repaired at FF alone.
-The tile routes on M2 to M5, with a hold round at FF and a setup round
-at SS on extracted parasitics after detailed routing, then fill, GDS
-and the views of each corner in a session of its own. Each round
-legalizes only its new and resized cells, with the others locked, and
-then routes the whole tile again on its guides, since a detailed route
-on the routed database stopped on pins without an access point on nets
-that the round had not touched. The figures of run ``tile-w5-r4`` are
-given in the table below (run record "Tile routing on the present
-netlist"); ``signoff run signoff/fafnir_tile.toml`` on its final
-database and GDS gave the figures.
+its north edge to the clock-path slew limit of 60 ps at SS, which the
+constraints state. Routing adds up to 7 ps to the estimated clock
+slews, so a clock buffer or gate whose loads exceed 52 ps on the
+estimate takes the next larger size, and where the largest is not
+enough, the loads at the far end of the net get a buffer of their own,
+halfway along when they lie far from the driver. Hold is repaired at
+FF alone. The tile routes on M2 to M5, with a hold round at FF, which
+keeps 10 ps, and a setup round at SS on extracted parasitics after
+detailed routing, then the leakage recovery, fill, GDS and the views
+of each corner in a session of its own. Each round legalizes only its
+new and resized cells, with the others locked, and then routes the
+whole tile again on its guides, since a detailed route on the routed
+database stopped on pins without an access point on nets that the
+round had not touched. The figures of the final tile are given in the
+table below (run record "Tile closure with views for flat timing");
+``signoff run signoff/fafnir_tile.toml`` on its final database and GDS
+gave the figures.
 
 ========================================  ==============================
-Figure                                    tile-w5-r4
+Figure                                    tile-w5-r5
 ========================================  ==============================
-setup at SS, TT and FF                    +4.3, +38.7, +53.3 ps
-hold at SS, TT and FF, both modes         +8.0, +6.7, +2.2 ps
-clock insertion at SS, TT and FF          199.7, 149.5, 123.3 ps
-clock pin slew                            56.4 ps
+setup at SS, TT and FF                    +0.9, +32.0, +47.5 ps
+hold at SS, TT and FF, both modes         +13.5, +11.3, +6.2 ps
+mean clock arrival at SS, TT and FF       200.6, 150.1, 123.8 ps
+clock pin slew at TT (registers)          44.2 ps
+clock slew at SS, every tree pin          55.7 ps (49.3 TT, 50.4 FF)
 global route overflow                     0
 router violations, DRC markers judged     0, 0
-static IR drop                            0.17% (1.20 mV)
-utilization, final                        61.1%
-cells as placed, logic cells              31,811, 29,352
-power at the workload                     21.7 mW
-leakage at TT                             97.2 uW
+static IR drop                            0.26% (1.82 mV)
+utilization, final                        62.2%
+cells as placed, logic cells              32,726, 29,352
+power at the workload                     21.5 mW
+leakage at TT (power run)                 45.6 uW
 ========================================  ==============================
 
 Synthesis replaces the registers of bit 0 of the arctangent's angle in
@@ -504,57 +525,69 @@ what they feed rests on the comparison's random runs.
 
 The padding of one site that each round asks for on its new and resized
 cells is not applied to cells whose names hold brackets, because the
-name lookup misses them (warning STA-0349 in the slow round of run
-``tile-w5-r4``); those cells were legalized without it. The whole route
-that follows each round made the padding unnecessary for pin access.
+name lookup misses them (warning STA-0349 in the slow rounds); those
+cells were legalized without it. The whole route that follows each
+round made the padding unnecessary for pin access.
+
+The timing views are written from the final database, one corner a
+session, with the extracted SPEF read back after the constraints. The
+extraction in memory never reaches the timer, and the views of run
+``tile-w5-r4`` held no wire of the tile (clock tree path at FF 97 ps,
+where flat timing reached the port registers 144 to 159 ps after the
+pin). The clock pin takes the mean slew that the top's leaf buffers
+give it (23, 19 and 17 ps at SS, TT and FF), since the views' setup,
+hold and clock tree figures are scalars taken at that slew. The views
+hold no on-chip variation: ``write_timing_model`` gave the same
+constraints with the 5% derates as without them.
 
 12. Routed top
 ==============
 
 The top's clock tree is built by hand from the north pin: a trunk down
-the column centre to the channel between tiles 7 and 8 and branches in
-the channels, with nine buffers and equal wire to every tile pin. The
-top's own registers are balanced to the tile pins plus the tiles'
-insertion from their views, and ``cfg_clk`` stays in the top strip. The
-tile pitch is 47.52 um (a channel of 9.72 um), so that every tile's
-side pins fall on the top's M4 tracks, and the die is 199.530 x
-775.980 um. Global routing assigns layers by resistance, so the column
-nets end on M7. Hold is repaired at FF and, for the shift mode's
-``scan_en``, at SS on global route parasitics. After detailed routing
-a round at SS balances the routed clock tree again, repairs slews and
-sizes cells for setup, and a round at FF repairs hold; each round
-routes the whole top again on its guides. The figures of run
-``top-route-7``, which holds the signed-off tile of run ``tile-w5-r4``,
-are given in the table below (run record "Top routing on the
-signed-off tile"). The slack, drop and slew figures are those of the
-sign-off run ``top-full-4`` (SIGNOFF OPEN, electrical), the spread and
-insertion figures those of the flow's check sessions on the same
-extracted parasitics.
+the column centre with a buffer in every channel to the channel between
+tiles 7 and 8, three repeaters to each branch between tiles 3 and 4 and
+between 11 and 12, a repeater to each group of four tiles, a buffer for
+each pair of tiles in the channel between them, and a leaf for each
+tile, so that every net below the root spans at most two pitches of
+wire. Longer nets broke the 60 ps limit at SS on their wire alone
+(103.1 ps at the group nets of run ``top-route-7``, 67.4 ps at the
+two-pitch trunk of run ``top-route-8``). The top's own registers take
+their clock from a tap on the output of their tile's leaf, with delay
+buffers ahead of the tap that bring them to the tile pins plus the
+tiles' insertion from their views, and ``cfg_clk`` stays in the top
+strip. The slews are repaired on an M4 wire estimate, since global
+routing takes the clock nets down to M4 too, where routed slews of long
+nets came out 1.6 times the estimate on M6, and the tree is balanced on
+the M6 estimate. The tile pitch is 47.52 um (a channel of 9.72 um), so
+that every tile's side pins fall on the top's M4 tracks, and the die is
+199.530 x 775.980 um.
 
-The two slews over the limit are on column repeaters whose nets the
-hold round at FF routed again after the round at SS had repaired slews.
-Swapping their drivers to SLVT in a trial session left one at
-322.9 ps, so the fix needs new wire: the rounds are to run hold at FF
-first and the slew repair last, as the tile's do.
+Hold is repaired at FF and, for the shift mode's ``scan_en``, at SS on
+global route parasitics. After detailed routing three rounds run on
+extracted parasitics: the clock balance and setup at SS, hold at FF
+with 5 ps, and slews and setup at SS last, so that no later reroute
+moves a repaired slew. Each round routes the whole top again on its
+guides. The leakage recovery follows, then fill and the merged GDS.
+The figures of the final top are given in the table below (run record
+"Top closure on the recovered tile"), from its sign-off run and, for
+spread and insertion, from the flow's check sessions.
 
 ========================================  ==============================
-Figure                                    top-route-7
+Figure                                    top-route-9
 ========================================  ==============================
-setup at SS, TT and FF, routed            +63.2, +125.2, +161.9 ps
-hold at SS and FF, both modes             +29.4 ps, +1.8 ps
-setup at SS, shift mode                   +367.2 ps
-clock spread at SS and FF                 25.3 ps, 26.7 ps
-clock spread after the first route, SS    35.0 ps
-insertion at the tile pins, SS            325.8 to 351.1 ps
-slews over 320 ps at SS                   2 (332.1 and 326.1 ps)
-hops at placement                         wrap +213.2, straddle +196.6 ps
-                                          up +201.0, down +249.6 ps
+setup at SS, TT and FF, routed            +22.4, +123.0, +181.2 ps
+hold at SS, TT and FF, both modes         +28.5, +15.5, +6.1 ps
+setup at SS, shift mode                   +365.4 ps
+clock spread at SS and FF                 26.9 ps, 26.2 ps
+insertion at the tile pins, SS            425.0 to 444.5 ps
+mean clock arrival at SS and FF           638.1 ps, 423.5 ps
+clock slew at SS, every tree pin          49.2 ps (42.2 TT, 39.5 FF)
 global route overflow                     0
 router violations                         0
-static IR drop                            1.32% VSS, 1.23% VDD
-cells beside the tiles, taps and fill     8,032
-SLVT, LVT and RVT shares                  8.3%, 21.7%, 70.1%
-leakage at TT, tiles aside                15.8 uW
+static IR drop                            1.31% (VSS), 1.22% (VDD)
+cells beside the tiles, taps and fill     7,938
+SLVT, LVT and RVT shares                  4.5%, 13.1%, 82.4%
+leakage at TT, tiles aside                12.5 uW
 ========================================  ==============================
 
 13. Timing exceptions

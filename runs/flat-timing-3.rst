@@ -11,7 +11,9 @@ Run ``flat-3`` timed the routed and recovered top of run
 FF (two sessions of ``scripts/flat_timing.tcl``). The top was built on
 the tile's new timing views, which carry the tile's wires and the top's
 clock pin slew (run record "Tile closure with views for flat timing").
-The shift mode was not run on this pair.
+The shift mode was not run on this pair. Run ``flat-4`` timed the top
+of run ``top-route-9`` (a trunk buffer in every channel) with the same
+tile in both modes at SS and FF, four sessions.
 
 2. Views against flat timing
 ============================
@@ -51,13 +53,32 @@ straddle, setup and hold           +164.6, +86.7 ps    +482.7, +65.1 ps
 clock spread, port and top regs    66.4 ps             59.2 ps
 =================================  ==================  ==================
 
+The worst slacks of run ``flat-4`` are given in the table below. The
+setup miss of ``flat-3`` is gone: the top of ``top-route-9`` kept
+22.4 ps of setup at SS, where that of ``top-route-8`` kept 18.8 ps.
+
+=================================  ==============  ==============  ==============  ==============
+Group                              func SS         func FF         shift SS        shift FF
+=================================  ==============  ==============  ==============  ==============
+whole design, setup                +3.0 ps         +192.9 ps       +365.4 ps       +406.4 ps
+whole design, hold                 +15.2 ps        -19.6 ps        +15.2 ps        -19.6 ps
+wrap hop, setup                    +6.1 ps         +308.1 ps       met             met
+column up and down, hold           +41.3 ps        +11.9 ps        met             met
+clock spread, port and top regs    73.8 ps         62.0 ps         73.8 ps         62.0 ps
+=================================  ==============  ==============  ==============  ==============
+
+Against the tile alone under the views' conditions, the clock arrival
+below the tiles' clock inputs read 155.4 to 237.5 ps at SS and 99.2 to
+161.3 ps at FF in ``flat-4``, within 3.2 ps of the views.
+
 4. Misses
 =========
 
-Three misses remain, each with a cause that the views cannot carry.
+Three misses remain in ``flat-3`` and two in ``flat-4``.
 
-The hold miss at FF is an equalizer input into tile 1, through the
-seven hold buffers of the tile's own repair:
+The hold miss at FF of ``flat-3`` is an equalizer input into tile 1,
+through the seven hold buffers of the tile's own repair (in ``flat-4``
+the same register of tile 3, by 19.6 ps):
 
 .. code-block:: text
 

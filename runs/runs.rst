@@ -52,6 +52,9 @@ top-route-4   placement    -14.8       -14.8       .          .         .    .  
 top-route-5   routed       +61.9       0.0         +12.6 SS   0         0    .             Top routing, signed-off tile
 top-route-6   routed       +33.8       0.0         +2.8 FF    0         0    .             Top routing, signed-off tile
 top-route-7   routed       +61.7       0.0         +3.0 FF    0         0    .             Top routing, signed-off tile
+tile-w5-r5    routed       +0.9        0.0         +6.2 FF    0         0    4,211.4       Tile closure, views
+top-route-8   routed       +18.8       0.0         +5.6 FF    0         0    .             Top closure, recovered tile
+top-route-9   routed       +22.5       0.0         +6.0 FF    0         0    .             Top closure, recovered tile
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -70,7 +73,11 @@ routed tile. Run ``tile-w5-r3`` stopped in its slow repair round, and
 its figures are those after the fast round. Runs ``top-route-4`` and
 ``top-route-5`` held the placed views of the tile of ``tile-w5-r4``,
 and ``top-route-5`` was stopped after its first detailed route, whose
-figures are given. Routed hold is the worst of SS and FF. Hold is not given for the top, whose clock is ideal
+figures are given. Runs ``tile-w5-r5``, ``top-route-8`` and
+``top-route-9`` end with the leakage recovery, and their figures are
+those of the recovered databases (records "Tile closure with views for
+flat timing" and "Top closure on the recovered tile"). Routed hold is
+the worst of SS and FF. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
 given, because its core is mostly the tiles and channels.
@@ -112,4 +119,18 @@ flat-2        flat timing, both levels   setup -8.9 ps SS, hold -23.2 ps FF; hop
 top-full-3    whole, top                 no verdict: ended by the kernel for memory after 223 s, with flat timing alongside
 top-full-4    whole, top, recorded       SIGNOFF OPEN: 28 passed, electrical open (2 slews at SS) (``top-route-7``)
 scan-shift-3  scan shift simulation      top and tile final netlists: 6 of 6 chains, 12,624 cycles
+clock-slew-1  clock slew, own script     FAIL: tile 66.5 ps SS (11 pins), top 103.1 ps SS (28 pins) (``tile-w5-r4``, ``top-route-7``)
+tile-full-5   whole, tile                SIGNOFF PASS, 28 passed (``tile-w5-r5``)
+clock-slew-2  clock slew, own script     tile 55.7 ps SS; top 67.4 ps SS on ``top-route-8`` (FAIL), 49.2 ps on ``top-route-9``
+flat-3        flat timing, func          setup -10.5 ps SS (wrap), hold -12.9 ps FF, spread 66.4 ps (``top-route-8``)
+top-full-5    whole, top                 stopped in drc: only the stale pending slew row failed (``top-route-8``)
+top-full-6    whole, top                 FAIL: record only, setup 22.4 ps against 63.2 ps recorded and wire +2.4%; 29 passed (``top-route-9``)
+flat-4        flat timing, both modes    setup +3.0 ps SS, hold -19.6 ps FF, spread 73.8 ps (``top-route-9``)
+scan-shift-4  scan shift simulation      final netlists: tile 4 of 4, top 6 of 6 chains, 12,624 cycles (``tile-w5-r5``, ``top-route-9``)
+four-state-4  four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles (synthesis netlists)
+handoff-1     hand-off views             22 views, LEF and Liberty pins 2,267 of 2,267 ports (``top-route-8``)
+clean-1       make signoff, clean clone  stopped at the top's recovery: the top had been built on the placed tile's views (commit ``ea41649``)
+tile-full-6   whole, tile, recorded      SIGNOFF PASS, 27 passed, figures written to ``runs/signoff.csv`` (``tile-w5-r5``)
+top-full-7    whole, top, recorded       FAIL: levels, the tile's own run was emptied and running beside it; its IR and power lack the tiles (``top-route-9``)
+top-full-8    whole, top, recorded       SIGNOFF PASS, 29 passed, figures written to ``runs/signoff.csv`` (``top-route-9``)
 ============  =========================  ===========================================
