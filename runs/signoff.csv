@@ -3,32 +3,32 @@ fafnir_cpr,bench_cycles,3267
 fafnir_cpr,bench_lane_latency_spread,0
 fafnir_cpr,bench_latency_cycles,23
 fafnir_cpr,bench_symbols_per_cycle,64
-fafnir_cpr,cell_area_um2,1047.16
+fafnir_cpr,cell_area_um2,1048.46
 fafnir_cpr,core_area_um2,152729
 fafnir_cpr,die_area_um2,154831
 fafnir_cpr,excepted_endpoints,3658
 fafnir_cpr,exceptions,17
-fafnir_cpr,hold_slack_ns,0.001797
+fafnir_cpr,hold_slack_ns,0.006109
 fafnir_cpr,max_delays_ns,13.832
 fafnir_cpr,period_ns,0.888
-fafnir_cpr,power_mw,353.846
-fafnir_cpr,setup_slack_ns,0.063168
+fafnir_cpr,power_mw,351.12
+fafnir_cpr,setup_slack_ns,0.022418
 fafnir_cpr,synth_cells,4901
 fafnir_cpr,timed_endpoints,12296
-fafnir_cpr,wire_length_um,163106
+fafnir_cpr,wire_length_um,166946
 fafnir_tile,bench_cycles,3267
 fafnir_tile,bench_lane_latency_spread,0
 fafnir_tile,bench_latency_cycles,23
 fafnir_tile,bench_symbols_per_cycle,64
-fafnir_tile,cell_area_um2,4142.41
+fafnir_tile,cell_area_um2,4211.45
 fafnir_tile,core_area_um2,6811.19
 fafnir_tile,die_area_um2,7052.35
 fafnir_tile,excepted_endpoints,0
 fafnir_tile,exceptions,1
-fafnir_tile,hold_slack_ns,0.002216
+fafnir_tile,hold_slack_ns,0.006169
 fafnir_tile,period_ns,0.888
-fafnir_tile,power_mw,21.7316
-fafnir_tile,setup_slack_ns,0.004328
+fafnir_tile,power_mw,21.5473
+fafnir_tile,setup_slack_ns,0.000859
 fafnir_tile,synth_cells,30089
 fafnir_tile,timed_endpoints,15516
-fafnir_tile,wire_length_um,95942.7
+fafnir_tile,wire_length_um,97031.8
