@@ -41,10 +41,22 @@ set_load 4 [get_ports *]
 
 source /opt/signoff/sdc.tcl
 
+# The port budgets count from the register nearest the mean clock
+# arrival over the top's own registers; the tiles are macros here and
+# their registers are not counted. Flat timing of the top and the tiles
+# (scripts/flat_timing.tcl) defines flat_budget_reference, which takes
+# the same reference with the tiles' registers in the netlist.
+proc budget_reference {clock} {
+    if {[info commands ::flat_budget_reference] ne ""} {
+        return [::flat_budget_reference $clock]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # ------------------------------------------------------------------
 # clk interfaces
 # ------------------------------------------------------------------
-set at_core [at_mean_arrival clk]
+set at_core [budget_reference clk]
 
 # equalizer
 set_input_delay  {*}$at_core -max 355 [get_ports {eq_valid eq_data[*]}]
@@ -71,7 +83,7 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------
 # cfg_clk interfaces
 # ------------------------------------------------------------------
-set at_config [at_mean_arrival cfg_clk]
+set at_config [budget_reference cfg_clk]
 
 # control port
 set_input_delay  {*}$at_config -max 2500 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]

@@ -43,10 +43,22 @@ set_load 4 [get_ports *]
 
 source /opt/signoff/sdc.tcl
 
+# The port budgets count from the register nearest the mean clock
+# arrival over the top's own registers; the tiles are macros here and
+# their registers are not counted. Flat timing of the top and the tiles
+# (scripts/flat_timing.tcl) defines flat_budget_reference, which takes
+# the same reference with the tiles' registers in the netlist.
+proc budget_reference {clock} {
+    if {[info commands ::flat_budget_reference] ne ""} {
+        return [::flat_budget_reference $clock]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # ------------------------------------------------------------------
 # clk ports
 # ------------------------------------------------------------------
-set at_core [at_mean_arrival clk]
+set at_core [budget_reference clk]
 set core_inputs  [get_ports {eq_valid eq_data[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_outputs [get_ports {fec_valid fec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
@@ -58,7 +70,7 @@ set_output_delay {*}$at_core -min 0    $core_outputs
 # ------------------------------------------------------------------
 # cfg_clk ports
 # ------------------------------------------------------------------
-set at_config [at_mean_arrival cfg_clk]
+set at_config [budget_reference cfg_clk]
 set config_inputs  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] scan_in[5]}]
 set config_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[5]}]
 

@@ -40,8 +40,43 @@ for {set tile 0} {$tile < 16} {incr tile} {
     read_spef -path "g_tile\[$tile\].u_tile" $::env(TILE_SPEF)
 }
 
+# The port budgets count from the register nearest the mean clock
+# arrival over the top's own registers, the reference that the top's
+# sign-off takes with the tiles as macros. The constraints call this
+# procedure where it exists; the mean over every register, the tiles'
+# included, is printed beside it.
+set reference_lines {}
+proc ::flat_budget_reference {clock} {
+    set own {}
+    set every {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        lappend every $time
+        if {![string match {g_tile*} [get_full_name $pin]]} { lappend own [list $pin $time] }
+    }
+    if {![llength $own]} {
+        puts "FAIL  no register of the top is clocked by $clock"
+        exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $own { lindex $item 1 }]] / [llength $own]}]
+    set mean_every [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+    set nearest [lindex [lsort -real -index 0 [lmap item $own {
+        list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+    }]] 0 1]
+    lappend ::reference_lines [format "budget reference %-8s %s at %.1f ps; mean over the top's %d registers %.1f ps, over all %d registers %.1f ps" \
+        $clock [get_full_name $nearest] [expr {[get_property $nearest arrival_max_rise] / 2.0 + [get_property $nearest arrival_min_rise] / 2.0}] \
+        [llength $own] $mean [llength $every] $mean_every]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
 set clock_tree_built 1
 read_sdc constraints/fafnir_cpr.$mode.sdc
+if {[llength $reference_lines] != 2} {
+    puts "FAIL  the constraints took [llength $reference_lines] budget references, not two"
+    exit 1
+}
 
 # ------------------------------------------------------------------
 # Paths
@@ -69,6 +104,7 @@ set groups [dict create \
 
 set handle [open $::env(REPORT) w]
 puts $handle "Flat timing, mode $mode, corner $corner"
+foreach line $reference_lines { puts $handle $line; puts $line }
 set misses 0
 dict for {label arguments} $groups {
     foreach side {max min} {

@@ -318,6 +318,7 @@ if {$step eq "hold"} {
     # scan_en is freed of its case analysis for the repair, so that its
     # paths to the scan flops of the shift mode get hold buffers too.
     unset_case_analysis [get_ports scan_en]
+    allow_tile_hold_variation
     repair_timing -hold -hold_margin 5
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement

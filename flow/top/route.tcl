@@ -63,6 +63,7 @@ if {$step eq "hold"} {
     # scan_en is freed of its case analysis for the repair, so that its
     # paths to the scan flops of the shift mode get hold buffers too.
     unset_case_analysis [get_ports scan_en]
+    allow_tile_hold_variation
     repair_timing -hold -hold_margin 3
     set_case_analysis 0 [get_ports scan_en]
     global_route -start_incremental
@@ -88,6 +89,7 @@ if {$step eq "hold_slow"} {
     global_route -resistance_aware
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports scan_en]
+    allow_tile_hold_variation
     repair_timing -hold -hold_margin 3
     set_case_analysis 0 [get_ports scan_en]
     global_route -start_incremental

@@ -178,6 +178,7 @@ if {$step eq "eco"} {
         repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
     } elseif {$round eq "hold"} {
         unset_case_analysis [get_ports scan_en]
+        allow_tile_hold_variation
         repair_timing -hold -hold_margin 5
         set_case_analysis 0 [get_ports scan_en]
     } else {

@@ -15,3 +15,17 @@ proc read_physical_views {} {
     read_lef $::env(TILE_LEF)
 }
 
+
+# The tile timing views carry no on-chip variation: write_timing_model
+# gives the same hold constraint with the 5% derates as without them,
+# and the derated tile needs 11.9 ps more at FF on the equalizer inputs
+# (run record "Flat timing on the recovered levels"). The hold repairs
+# therefore hold every tile clock pin to 16 ps more hold uncertainty
+# than the clock's 8 ps: 12 ps for the derates and 4 ps for hold read
+# flat. A pin's uncertainty replaces the clock's, so the figure is the
+# sum. The sign-off constraints keep the clock's 8 ps; flat timing
+# checks the result with the derates on the tiles' own cells.
+set tile_hold_allowance 16
+proc allow_tile_hold_variation {} {
+    set_clock_uncertainty -hold [expr {8 + $::tile_hold_allowance}] [get_pins {g_tile*/clk}]
+}
