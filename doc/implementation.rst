@@ -538,7 +538,8 @@ pin). The clock pin takes the mean slew that the top's leaf buffers
 give it (23, 19 and 17 ps at SS, TT and FF), since the views' setup,
 hold and clock tree figures are scalars taken at that slew. The views
 hold no on-chip variation: ``write_timing_model`` gave the same
-constraints with the 5% derates as without them.
+constraints with the 5% derates as without them. The top allows for
+that in its hold repairs (section 12).
 
 12. Routed top
 ==============
@@ -568,6 +569,25 @@ extracted parasitics: the clock balance and setup at SS, hold at FF
 with 5 ps, and slews and setup at SS last, so that no later reroute
 moves a repaired slew. Each round routes the whole top again on its
 guides. The leakage recovery follows, then fill and the merged GDS.
+
+The tiles' timing views carry no on-chip variation, so every hold
+repair of the top (after the tree, at global route and after detailed
+routing) holds the tile clock pins to 24 ps of hold uncertainty: the
+clock's 8 ps, 12 ps for the derates that the views lack (the derated
+tile needs 11.9 ps more hold at FF on its equalizer inputs than its
+view gives) and 4 ps for hold read flat. The sign-off constraints keep
+the clock's 8 ps, and flat timing, with the tiles' own cells derated,
+checks the result: the allowance took flat hold at FF from -6.6 ps to
++5.3 ps (run record "Flat hold on the top's budget reference").
+
+The port budgets count from the register nearest the mean clock
+arrival over the top's own registers, as the top's sign-off takes it
+with the tiles as macros. The constraints call ``budget_reference``,
+which is the sign-off helper ``at_mean_arrival`` in every session but
+flat timing, where ``scripts/flat_timing.tcl`` gives the register
+nearest the mean over the top's registers of the flat netlist, since
+the helper would count the tiles' registers there too (22.5 ps earlier
+at SS and 12.7 ps at FF).
 The figures of the final top are given in the table below (run record
 "Top closure on the recovered tile"), from its sign-off run and, for
 spread and insertion, from the flow's check sessions.

@@ -147,6 +147,10 @@ block's registers, at every corner. The mean is taken over the top's own
 registers. The block's tree balances them against the tiles' registers
 (section 4), so the mean stands for the arrival at every port register,
 and the spread of the registers about it is absorbed inside the block.
+Flat timing of the block with the tiles' netlists takes the same
+reference, the register nearest the mean over the top's own registers;
+the mean over every register of the block, the tiles' included, stands
+22.5 ps earlier at SS and 12.7 ps earlier at FF (run ``flat-5``).
 The means of run ``top-route-9`` are given in the table below, counted from
 the clock pin.
 
@@ -416,18 +420,11 @@ rules, so the three SPEF files of a level carry the same parasitics.
 The items below are open. Each stands in the pending list of the
 sign-off configuration with its figure.
 
-* Flat timing of the block with the tiles' netlists (run ``flat-4``)
-  misses hold by 19.6 ps at FF in both modes, on equalizer inputs into
-  the tiles' input registers. The tiles' timing views carry no on-chip
-  variation, so they give those inputs 11.9 ps less hold need than the
-  derated tile, and the flat session takes the budget reference over
-  every register of the block, which stands 15.6 ps earlier than the
-  reference over the top's own registers that the block's sign-off
-  uses. Setup and the column, wrap and straddle hops are met flat.
 * The clock spread over every tile's port registers and the top's
-  registers is 73.8 ps at SS and 62.0 ps at FF, measured flat, against
-  30 ps. Most of it is the tile's own: its port registers arrive over
-  79 ps below its clock pin at SS, which the tile's sign-off allows.
+  registers is 71.0 ps at SS and 60.1 ps at FF, measured flat (run
+  ``flat-6``), against 30 ps. Most of it is the tile's own: its port
+  registers arrive 155.4 to 237.5 ps below its clock pin at SS, which
+  the tile's sign-off allows.
   The chip's tree should be matched to the mean arrival of section 3.
 * ``make signoff`` has not been run whole on a clean checkout with the
   present Makefile. Its first run built the top on the placed tile's

@@ -55,6 +55,7 @@ top-route-7   routed       +61.7       0.0         +3.0 FF    0         0    .  
 tile-w5-r5    routed       +0.9        0.0         +6.2 FF    0         0    4,211.4       Tile closure, views
 top-route-8   routed       +18.8       0.0         +5.6 FF    0         0    .             Top closure, recovered tile
 top-route-9   routed       +22.5       0.0         +6.0 FF    0         0    .             Top closure, recovered tile
+top-route-10  routed       +23.4       0.0         +7.1 FF    0         0    .             Flat hold, budget reference
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -74,9 +75,11 @@ its figures are those after the fast round. Runs ``top-route-4`` and
 ``top-route-5`` held the placed views of the tile of ``tile-w5-r4``,
 and ``top-route-5`` was stopped after its first detailed route, whose
 figures are given. Runs ``tile-w5-r5``, ``top-route-8`` and
-``top-route-9`` end with the leakage recovery, and their figures are
+``top-route-9`` and ``top-route-10`` end with the leakage recovery, and their figures are
 those of the recovered databases (records "Tile closure with views for
-flat timing" and "Top closure on the recovered tile"). Routed hold is
+flat timing", "Top closure on the recovered tile" and "Flat hold on the
+top's budget reference"). Run ``top-route-10`` holds the tile hold
+allowance in its hold repairs, on 6 threads. Routed hold is
 the worst of SS and FF. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
@@ -133,4 +136,10 @@ clean-1       make signoff, clean clone  stopped at the top's recovery: the top 
 tile-full-6   whole, tile, recorded      SIGNOFF PASS, 27 passed, figures written to ``runs/signoff.csv`` (``tile-w5-r5``)
 top-full-7    whole, top, recorded       FAIL: levels, the tile's own run was emptied and running beside it; its IR and power lack the tiles (``top-route-9``)
 top-full-8    whole, top, recorded       SIGNOFF PASS, 29 passed, figures written to ``runs/signoff.csv`` (``top-route-9``)
+clean-2       make signoff, clean clone  stopped during the tile's routing, to free the machine for the recorded sign-off runs (commit ``b273cb7``)
+clean-3       make signoff, clean clone  stopped in the top's repair rounds for ``clean-4``; its tile was ``tile-w5-r5`` byte for byte (commit ``5e6e3d9``)
+flat-5        flat timing, func          reference over the top's registers: hold -6.6 ps FF, setup +3.0 ps SS (``top-route-9``)
+top-timing-1  timing, top                8 of 8 passed: setup +23.4 ps, hold +7.0 ps (``top-route-10``)
+flat-6        flat timing, both modes    setup +3.0 ps SS, hold +5.3 ps FF, spread 71.0 ps SS (``top-route-10``)
+clock-slew-3  clock slew, own script     tile 55.7 ps SS, top 49.2 ps SS, every corner and mode passes (``tile-w5-r5``, ``top-route-10``)
 ============  =========================  ===========================================
