@@ -142,4 +142,5 @@ flat-5        flat timing, func          reference over the top's registers: hol
 top-timing-1  timing, top                8 of 8 passed: setup +23.4 ps, hold +7.0 ps (``top-route-10``)
 flat-6        flat timing, both modes    setup +3.0 ps SS, hold +5.3 ps FF, spread 71.0 ps SS (``top-route-10``)
 clock-slew-3  clock slew, own script     tile 55.7 ps SS, top 49.2 ps SS, every corner and mode passes (``tile-w5-r5``, ``top-route-10``)
+top-record-1  partial, top, recorded     placement, routing and timing figures renewed in ``runs/signoff.csv`` (--record): cell area 1,048.5 to 1,084.7 um2, setup +23.4 ps, hold +7.0 ps (``top-route-10``)
 ============  =========================  ===========================================
