@@ -61,20 +61,21 @@ testbench (Fafnir-CPR verification, section 2).
        every tile clock pin, the top's register groups balanced to the
        tiles' insertion delay, and a spread of at most 30 ps at SS and
        FF.
-     - Routed top of run ``top-route-9``: spread 26.9 ps at SS and
-       26.2 ps at FF over the tile pins (with the tiles' insertion from
-       their views) and the top's registers, after the routed balance
-       round (run record "Top closure on the recovered tile"). Flat
-       timing across the hierarchy (run ``flat-4``): the column, wrap
-       and straddle hops meet setup and hold at SS and FF (wrap hop
-       +6.1 ps at SS), and the tiles' views agree with flat timing on
-       the clock arrival at their port registers within 3.2 ps. Open:
-       an equalizer input misses hold by 19.6 ps at FF, since the views
-       carry no on-chip variation and the flat session takes its budget
-       reference over the tiles' registers too, and the spread over
-       every tile's port registers and the top's registers is 62.0 to
-       73.8 ps, most of it the tile's own spread among its port
-       registers (run record "Flat timing on the recovered levels").
+     - Routed top of run ``top-route-10`` (rebuilt byte for byte by
+       the release run ``clean-4``): spread 25.1 ps at SS and 25.0 ps
+       at FF over the tile pins (with the tiles' insertion from their
+       views) and the top's registers, after the routed balance round
+       (run record "Top closure on the recovered tile"). Flat timing
+       across the hierarchy (run ``flat-7``): setup and hold met at SS
+       and FF in both modes, the column, wrap and straddle hops
+       included (wrap hop +6.1 ps at SS, hold +5.3 ps at FF), and the
+       tiles' views agree with flat timing on the clock arrival at
+       their port registers within 3.2 ps (run record "Flat hold on the
+       top's budget reference"). Open: the spread over every tile's
+       port registers and the top's registers is 60.1 to 71.0 ps, most
+       of it the tile's own, where six of sixteen clock leaves sit one
+       buffer level lower (run record "Tile clock tree and the flat
+       spread").
    * - R5
      - medium
      - A core reset during a snapshot read cleared the core's snapshot
@@ -113,7 +114,7 @@ testbench (Fafnir-CPR verification, section 2).
      - The budget is 0.3% in the tile and 1.7% at the top, and each
        bump is modeled by points along the straps under its pad.
      - Static IR drop with the bump array modeled on M9: 1.31% at
-       the top (run ``top-route-9``, sign-off run ``top-full-8``),
+       the top (run ``top-route-10``, sign-off run ``top-full-9``),
        within its 1.7% share, and 0.26% in the tile (run
        ``tile-w5-r5``), within its 0.3%, with the tile's M5 strap pairs
        2.7 um apart instead of 10.8 um (1.35% in run ``tile-w5-r2``).

@@ -453,21 +453,22 @@ footprint, so the wires stay, and every corner is timed again on a new
 extraction before fill and GDS.
 
 The figures before and after the recovery are given in the table
-below, from ``make level-targets`` on the routed and final databases.
-Leakage is that of the standard cells at TT, from the cells' Liberty
+below, from the recovery reports and the flow's check sessions of
+runs ``tile-w5-r5`` and ``top-route-10``, which run ``clean-4`` rebuilt
+byte for byte. Leakage is that of the standard cells at TT, from the cells' Liberty
 figures, without the tiles at the top.
 
 =======================  =================  =================  =================  =================  ==============
 Figure                   Tile, routed       Tile, recovered    Top, routed        Top, recovered     Target
 =======================  =================  =================  =================  =================  ==============
-run                      ``tile-w5-r5``     ``tile-w5-r5``     ``top-route-9``    ``top-route-9``    .
-cells                    32,726             32,726             7,938              7,938              .
-SLVT share of cells      24.6%              6.6%               8.9%               4.5%               at most 25%
-LVT share of cells       13.5%              19.5%              20.9%              13.1%              .
-RVT share of cells       61.9%              73.9%              70.2%              82.4%              at least 30%
+run                      ``tile-w5-r5``     ``tile-w5-r5``     ``top-route-10``   ``top-route-10``   .
+cells                    32,726             32,726             8,432              8,432              .
+SLVT share of cells      24.6%              6.6%               8.4%               4.2%               at most 25%
+LVT share of cells       13.5%              19.5%              19.7%              12.2%              .
+RVT share of cells       61.9%              73.9%              71.9%              83.5%              at least 30%
 leakage at TT            102.2 uW           52.0 uW            16.8 uW            12.5 uW            recorded
-setup at SS (flow)       +0.9 ps            +0.9 ps            +22.3 ps           +22.5 ps           met
-hold at FF (flow)        +6.2 ps            +6.2 ps            .                  +6.0 ps            met
+setup at SS (flow)       +0.9 ps            +0.9 ps            +27.2 ps           +23.4 ps           met
+hold at FF (flow)        +6.2 ps            +6.2 ps            .                  +7.1 ps            met
 =======================  =================  =================  =================  =================  ==============
 
 The tile keeps 2,153 SLVT cells: 632 in the clock tree, which the
@@ -588,26 +589,28 @@ flat timing, where ``scripts/flat_timing.tcl`` gives the register
 nearest the mean over the top's registers of the flat netlist, since
 the helper would count the tiles' registers there too (22.5 ps earlier
 at SS and 12.7 ps at FF).
-The figures of the final top are given in the table below (run record
-"Top closure on the recovered tile"), from its sign-off run and, for
-spread and insertion, from the flow's check sessions.
+The figures of the final top are given in the table below (run records
+"Top closure on the recovered tile" and "Flat hold on the top's budget
+reference"), from its sign-off run ``top-full-9`` in run ``clean-4``
+and, for spread and insertion, from the flow's check sessions.
 
 ========================================  ==============================
-Figure                                    top-route-9
+Figure                                    top-route-10
 ========================================  ==============================
-setup at SS, TT and FF, routed            +22.4, +123.0, +181.2 ps
-hold at SS, TT and FF, both modes         +28.5, +15.5, +6.1 ps
-setup at SS, shift mode                   +365.4 ps
-clock spread at SS and FF                 26.9 ps, 26.2 ps
-insertion at the tile pins, SS            425.0 to 444.5 ps
-mean clock arrival at SS and FF           638.1 ps, 423.5 ps
+setup at SS, TT and FF, routed            +23.4, +127.7, +185.8 ps
+hold at SS, TT and FF, both modes         +28.5, +15.5, +7.0 ps
+setup at SS, shift mode                   +366.4 ps
+clock spread at SS and FF                 25.1 ps, 25.0 ps
+insertion at the tile pins, SS            425.0 to 442.7 ps
+mean clock arrival at SS and FF           638.3 ps, 423.7 ps
 clock slew at SS, every tree pin          49.2 ps (42.2 TT, 39.5 FF)
 global route overflow                     0
 router violations                         0
 static IR drop                            1.31% (VSS), 1.22% (VDD)
-cells beside the tiles, taps and fill     7,938
-SLVT, LVT and RVT shares                  4.5%, 13.1%, 82.4%
+cells beside the tiles, taps and fill     8,432
+SLVT, LVT and RVT shares                  4.2%, 12.2%, 83.5%
 leakage at TT, tiles aside                12.5 uW
+hold buffers (tree, global route, ECO)    364, 7, 142
 ========================================  ==============================
 
 13. Timing exceptions

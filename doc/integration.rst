@@ -16,9 +16,11 @@ quadrant track, the cycle-slip counters and the register port. What is
 seen at the ports is specified in the interface datasheet (Fafnir-CPR
 interface).
 
-The views described here are those of run ``top-route-9``, which holds the
-tile of run ``tile-w5-r5``. Sign-off run ``top-full-8`` gives
-SIGNOFF PASS for the block.
+The views described here are those of release 1.0: run ``clean-4``,
+which built the top of run ``top-route-10`` with the tile of run
+``tile-w5-r5`` from a clean checkout. Its sign-off runs ``top-full-9``
+and ``tile-full-7`` and the release runs ``top-release-1`` and
+``tile-release-1`` give SIGNOFF PASS for the block and the tile.
 
 The outline and the layout are given in the table below, in block
 coordinates with the origin at the south-west corner (run
@@ -151,14 +153,14 @@ Flat timing of the block with the tiles' netlists takes the same
 reference, the register nearest the mean over the top's own registers;
 the mean over every register of the block, the tiles' included, stands
 22.5 ps earlier at SS and 12.7 ps earlier at FF (run ``flat-5``).
-The means of run ``top-route-9`` are given in the table below, counted from
+The means of run ``top-route-10`` are given in the table below, counted from
 the clock pin.
 
 ===========================================  ======================  ======================
 Figure                                       SS                      FF
 ===========================================  ======================  ======================
-mean ``clk`` arrival at the registers        638.1 ps                423.5 ps
-mean ``cfg_clk`` arrival at the registers    89.3 ps                 53.8 ps
+mean ``clk`` arrival at the registers        638.3 ps                423.7 ps
+mean ``cfg_clk`` arrival at the registers    89.2 ps                 53.8 ps
 ===========================================  ======================  ======================
 
 The chip's clock tree must therefore reach the equalizer's launching
@@ -202,17 +204,17 @@ north edge. Its tree runs down the centre of the column to the channel
 between tiles 7 and 8 and branches in the channels, with the same
 buffers on the way to the clock pin of every tile. The top's own register groups are balanced
 to the tile pins plus the tiles' insertion from their timing view.
-``cfg_clk`` reaches only the top strip. The figures of run ``top-route-9``
+``cfg_clk`` reaches only the top strip. The figures of run ``top-route-10``
 at SS and FF on extracted parasitics are given in the table below.
 
 =================================================  ============================  ============================  =========
 Figure                                             SS                            FF                            Limit
 =================================================  ============================  ============================  =========
-``clk`` insertion to the tile clock pins           425.0 to 444.5 ps             287.7 to 303.4 ps             .
+``clk`` insertion to the tile clock pins           425.0 to 442.7 ps             287.7 to 302.3 ps             .
 tile insertion, from its timing view               202.6 ps                      136.0 ps                      .
-``clk`` insertion to the registers, least to most  620.2 to 647.0 ps             413.2 to 439.4 ps             .
-``clk`` spread, tile and top registers             26.9 ps                       26.2 ps                       30 ps
-``cfg_clk`` insertion, least to most               86.0 to 91.0 ps               51.5 to 55.2 ps               .
+``clk`` insertion to the registers, least to most  620.2 to 645.3 ps             413.2 to 438.3 ps             .
+``clk`` spread, tile and top registers             25.1 ps                       25.0 ps                       30 ps
+``cfg_clk`` insertion, least to most               85.9 to 90.9 ps               51.5 to 55.2 ps               .
 ``cfg_clk`` spread                                 5.0 ps                        3.7 ps                        .
 worst clock pin slew                               49.2 ps                       39.5 ps                       60 ps
 =================================================  ============================  ============================  =========
@@ -348,14 +350,14 @@ of its own run. The shares and the results are given in the table below.
 ============================================  ======  =========  =================  =====================
 Level                                         Share   Limit      Worst rail         Run
 ============================================  ======  =========  =================  =====================
-tile, M5 pins to its cells                    0.3%    2.1 mV     0.26%              ``tile-full-6``
-top, bump feed points to cells and tile pins  1.7%    11.9 mV    1.31%              ``top-full-8``
+tile, M5 pins to its cells                    0.3%    2.1 mV     0.26%              ``tile-full-7``
+top, bump feed points to cells and tile pins  1.7%    11.9 mV    1.31%              ``top-full-9``
 block, bump feed points to tile cells         2.0%    14.0 mV    1.57%              .
 ============================================  ======  =========  =================  =====================
 
 The drop above the M9 straps, in the bumps, the package and the board,
 is outside this budget. The block's power at the workload is
-351.1 mW at TT (21.5 mW a tile).
+351.3 mW at TT (21.5 mW a tile), in run ``top-full-9``.
 
 8. Threshold flavours and leakage
 =================================
@@ -369,11 +371,11 @@ in the table below.
 ===============  ================  ====================  ================  ====================  ============
 Figure           Tile, first       Tile, recovered       Top, first        Top, recovered        Limit
 ===============  ================  ====================  ================  ====================  ============
-run              ``tile-w5-r4``    ``tile-w5-r5``        ``top-route-7``   ``top-route-9``       .
-cells            31,811            32,726                8,032             7,938                 .
-SLVT share       25.3%             6.6%                  8.3%              4.5%                  at most 25%
-LVT share        13.9%             19.5%                 21.7%             13.1%                 .
-RVT share        60.9%             73.9%                 70.1%             82.4%                 at least 30%
+run              ``tile-w5-r4``    ``tile-w5-r5``        ``top-route-7``   ``top-route-10``      .
+cells            31,811            32,726                8,032             8,432                 .
+SLVT share       25.3%             6.6%                  8.3%              4.2%                  at most 25%
+LVT share        13.9%             19.5%                 21.7%             12.2%                 .
+RVT share        60.9%             73.9%                 70.1%             83.5%                 at least 30%
 leakage at TT    101.4 uW          52.0 uW               15.8 uW           12.5 uW               recorded
 ===============  ================  ====================  ================  ====================  ============
 
@@ -386,7 +388,7 @@ own cells. It was 1,638.2 uW at the first closure (16 x 101.4 uW plus
 
 ``make handoff`` writes the views of both levels under
 ``build/handoff``, from the routed databases of runs ``tile-w5-r5`` and
-``top-route-9``. It reads the top's Liberty and abstract back and holds
+``top-route-10`` (run ``handoff-2`` in ``clean-4``). It reads the top's Liberty and abstract back and holds
 their pins to the ports of the top netlist, and it hands off the merged
 GDS only if that holds the tile's own layout. A manifest gives the size
 and SHA-256 sum of every view. The views are listed in the table below.
@@ -422,11 +424,12 @@ sign-off configuration with its figure.
 
 * The clock spread over every tile's port registers and the top's
   registers is 71.0 ps at SS and 60.1 ps at FF, measured flat (run
-  ``flat-6``), against 30 ps. Most of it is the tile's own: its port
+  ``flat-7``), against 30 ps. Most of it is the tile's own: its port
   registers arrive 155.4 to 237.5 ps below its clock pin at SS, which
-  the tile's sign-off allows.
+  the tile's sign-off allows, since six of its sixteen clock leaves sit
+  one buffer level lower than the rest (run record "Tile clock tree
+  and the flat spread").
   The chip's tree should be matched to the mean arrival of section 3.
-* ``make signoff`` has not been run whole on a clean checkout with the
-  present Makefile. Its first run built the top on the placed tile's
-  views, and the figures here come from the runs named, made stage by
-  stage.
+* ``make signoff`` on a clean checkout (run ``clean-4``) ends in
+  failure on the flat clock spread alone; both levels give SIGNOFF
+  PASS in it and in their release runs.

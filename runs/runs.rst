@@ -56,6 +56,8 @@ tile-w5-r5    routed       +0.9        0.0         +6.2 FF    0         0    4,2
 top-route-8   routed       +18.8       0.0         +5.6 FF    0         0    .             Top closure, recovered tile
 top-route-9   routed       +22.5       0.0         +6.0 FF    0         0    .             Top closure, recovered tile
 top-route-10  routed       +23.4       0.0         +7.1 FF    0         0    .             Flat hold, budget reference
+tile-w5-r6    routed       +2.2        0.0         +6.0 FF    0         0    4,224         Tile clock tree, flat spread
+top-route-11  routed       +14.4       0.0         +2.0 FF    0         0    .             Tile clock tree, flat spread
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -75,11 +77,14 @@ its figures are those after the fast round. Runs ``top-route-4`` and
 ``top-route-5`` held the placed views of the tile of ``tile-w5-r4``,
 and ``top-route-5`` was stopped after its first detailed route, whose
 figures are given. Runs ``tile-w5-r5``, ``top-route-8`` and
-``top-route-9`` and ``top-route-10`` end with the leakage recovery, and their figures are
+``top-route-9``, ``top-route-10``, ``tile-w5-r6`` and ``top-route-11`` end with the leakage recovery, and their figures are
 those of the recovered databases (records "Tile closure with views for
 flat timing", "Top closure on the recovered tile" and "Flat hold on the
 top's budget reference"). Run ``top-route-10`` holds the tile hold
-allowance in its hold repairs, on 6 threads. Routed hold is
+allowance in its hold repairs, on 6 threads. Run ``tile-w5-r6`` adds a
+clock buffer every 20 um to the tile's tree, outside the committed flow,
+and ``top-route-11`` holds that tile (record "Tile clock tree and the
+flat spread"); the area of a routed tile is the design area there. Routed hold is
 the worst of SS and FF. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
@@ -91,56 +96,70 @@ given, because its core is mostly the tiles and channels.
 These runs use ``signoff run`` on the RTL with ``--only`` and are
 listed in the table below.
 
-============  =========================  ===========================================
-Run           Checks                     Result
-============  =========================  ===========================================
-bench-1       lock, design, bench        15 of 16, ``extremes`` failed (width 6)
-bench-2       lock, design, bench        16 of 16 (width 6)
-bench-3       lock, design, bench        16 of 16 (width 5, final cases)
-mutants-1     mutants, top               bars met, 2 survivors (width 6)
-mutants-2     mutants, top and tile      30 of 30 and 20 of 20 at both levels
-coverage-1    coverage, top and tile     100% of lines and branches at both levels
-early-1       early, tile                PARTIAL, every judged item passed (``tile-w5-p5``)
-early-2       early, top                 sdc failed, no TT view of the tile (``top-s2``)
-early-3       early, top                 sdc failed, scan ports without a functional budget
-early-4       early, top                 PARTIAL, every judged item passed (``top-s3``)
-four-state-1  four-state simulation      412 unknown control outputs (``tile-w5-p5``)
-four-state-2  four-state simulation      0 unknown control outputs (``tile-w5-p6``)
-scan-shift-1  scan shift simulation      every chain of the tile and top shifts its length
-tile-full-2   whole, tile                FAIL: slack, ir, rtl, gatesim, record (``tile-w5-r2``)
-top-full-1    whole, top                 FAIL: gatesim, structure, crossings, slack, electrical, levels, record
-flat-1        flat timing, both levels   wrap hop -95.2 ps at SS, boundary hold -17.3 ps at FF
-top-struct-1  structure, crossings, top  both pass on the final netlist of ``top-route-3``
-gatesim-2     gatesim, top and tile      24 of 24 runs pass at each level, tile from ``tile-w5-p6`` synthesis
-tile-full-3   whole, tile                FAIL: pending rows of passed items (slack, ir), rtl open (``tile-w5-r4``)
-tile-rtl-1    rtl, tile                  passes with the constant angle bits listed as retimed
-tile-full-4   whole, tile, recorded      SIGNOFF PASS (``tile-w5-r4``), figures in ``runs/signoff.csv``
-scan-shift-2  scan shift simulation      tile final netlist: 4 of 4 chains (756, 756, 756, 757)
-four-state-3  four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles
-top-full-2    whole, top                 FAIL: sdc (scan_out budget of 0 ps), pending rows of passed items
-flat-2        flat timing, both levels   setup -8.9 ps SS, hold -23.2 ps FF; hops met (``top-route-7``)
-top-full-3    whole, top                 no verdict: ended by the kernel for memory after 223 s, with flat timing alongside
-top-full-4    whole, top, recorded       SIGNOFF OPEN: 28 passed, electrical open (2 slews at SS) (``top-route-7``)
-scan-shift-3  scan shift simulation      top and tile final netlists: 6 of 6 chains, 12,624 cycles
-clock-slew-1  clock slew, own script     FAIL: tile 66.5 ps SS (11 pins), top 103.1 ps SS (28 pins) (``tile-w5-r4``, ``top-route-7``)
-tile-full-5   whole, tile                SIGNOFF PASS, 28 passed (``tile-w5-r5``)
-clock-slew-2  clock slew, own script     tile 55.7 ps SS; top 67.4 ps SS on ``top-route-8`` (FAIL), 49.2 ps on ``top-route-9``
-flat-3        flat timing, func          setup -10.5 ps SS (wrap), hold -12.9 ps FF, spread 66.4 ps (``top-route-8``)
-top-full-5    whole, top                 stopped in drc: only the stale pending slew row failed (``top-route-8``)
-top-full-6    whole, top                 FAIL: record only, setup 22.4 ps against 63.2 ps recorded and wire +2.4%; 29 passed (``top-route-9``)
-flat-4        flat timing, both modes    setup +3.0 ps SS, hold -19.6 ps FF, spread 73.8 ps (``top-route-9``)
-scan-shift-4  scan shift simulation      final netlists: tile 4 of 4, top 6 of 6 chains, 12,624 cycles (``tile-w5-r5``, ``top-route-9``)
-four-state-4  four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles (synthesis netlists)
-handoff-1     hand-off views             22 views, LEF and Liberty pins 2,267 of 2,267 ports (``top-route-8``)
-clean-1       make signoff, clean clone  stopped at the top's recovery: the top had been built on the placed tile's views (commit ``ea41649``)
-tile-full-6   whole, tile, recorded      SIGNOFF PASS, 27 passed, figures written to ``runs/signoff.csv`` (``tile-w5-r5``)
-top-full-7    whole, top, recorded       FAIL: levels, the tile's own run was emptied and running beside it; its IR and power lack the tiles (``top-route-9``)
-top-full-8    whole, top, recorded       SIGNOFF PASS, 29 passed, figures written to ``runs/signoff.csv`` (``top-route-9``)
-clean-2       make signoff, clean clone  stopped during the tile's routing, to free the machine for the recorded sign-off runs (commit ``b273cb7``)
-clean-3       make signoff, clean clone  stopped in the top's repair rounds for ``clean-4``; its tile was ``tile-w5-r5`` byte for byte (commit ``5e6e3d9``)
-flat-5        flat timing, func          reference over the top's registers: hold -6.6 ps FF, setup +3.0 ps SS (``top-route-9``)
-top-timing-1  timing, top                8 of 8 passed: setup +23.4 ps, hold +7.0 ps (``top-route-10``)
-flat-6        flat timing, both modes    setup +3.0 ps SS, hold +5.3 ps FF, spread 71.0 ps SS (``top-route-10``)
-clock-slew-3  clock slew, own script     tile 55.7 ps SS, top 49.2 ps SS, every corner and mode passes (``tile-w5-r5``, ``top-route-10``)
-top-record-1  partial, top, recorded     placement, routing and timing figures renewed in ``runs/signoff.csv`` (--record): cell area 1,048.5 to 1,084.7 um2, setup +23.4 ps, hold +7.0 ps (``top-route-10``)
-============  =========================  ===========================================
+==============  =========================  ===========================================
+Run             Checks                     Result
+==============  =========================  ===========================================
+bench-1         lock, design, bench        15 of 16, ``extremes`` failed (width 6)
+bench-2         lock, design, bench        16 of 16 (width 6)
+bench-3         lock, design, bench        16 of 16 (width 5, final cases)
+mutants-1       mutants, top               bars met, 2 survivors (width 6)
+mutants-2       mutants, top and tile      30 of 30 and 20 of 20 at both levels
+coverage-1      coverage, top and tile     100% of lines and branches at both levels
+early-1         early, tile                PARTIAL, every judged item passed (``tile-w5-p5``)
+early-2         early, top                 sdc failed, no TT view of the tile (``top-s2``)
+early-3         early, top                 sdc failed, scan ports without a functional budget
+early-4         early, top                 PARTIAL, every judged item passed (``top-s3``)
+four-state-1    four-state simulation      412 unknown control outputs (``tile-w5-p5``)
+four-state-2    four-state simulation      0 unknown control outputs (``tile-w5-p6``)
+scan-shift-1    scan shift simulation      every chain of the tile and top shifts its length
+tile-full-2     whole, tile                FAIL: slack, ir, rtl, gatesim, record (``tile-w5-r2``)
+top-full-1      whole, top                 FAIL: gatesim, structure, crossings, slack, electrical, levels, record
+flat-1          flat timing, both levels   wrap hop -95.2 ps at SS, boundary hold -17.3 ps at FF
+top-struct-1    structure, crossings, top  both pass on the final netlist of ``top-route-3``
+gatesim-2       gatesim, top and tile      24 of 24 runs pass at each level, tile from ``tile-w5-p6`` synthesis
+tile-full-3     whole, tile                FAIL: pending rows of passed items (slack, ir), rtl open (``tile-w5-r4``)
+tile-rtl-1      rtl, tile                  passes with the constant angle bits listed as retimed
+tile-full-4     whole, tile, recorded      SIGNOFF PASS (``tile-w5-r4``), figures in ``runs/signoff.csv``
+scan-shift-2    scan shift simulation      tile final netlist: 4 of 4 chains (756, 756, 756, 757)
+four-state-3    four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles
+top-full-2      whole, top                 FAIL: sdc (scan_out budget of 0 ps), pending rows of passed items
+flat-2          flat timing, both levels   setup -8.9 ps SS, hold -23.2 ps FF; hops met (``top-route-7``)
+top-full-3      whole, top                 no verdict: ended by the kernel for memory after 223 s, with flat timing alongside
+top-full-4      whole, top, recorded       SIGNOFF OPEN: 28 passed, electrical open (2 slews at SS) (``top-route-7``)
+scan-shift-3    scan shift simulation      top and tile final netlists: 6 of 6 chains, 12,624 cycles
+clock-slew-1    clock slew, own script     FAIL: tile 66.5 ps SS (11 pins), top 103.1 ps SS (28 pins) (``tile-w5-r4``, ``top-route-7``)
+tile-full-5     whole, tile                SIGNOFF PASS, 28 passed (``tile-w5-r5``)
+clock-slew-2    clock slew, own script     tile 55.7 ps SS; top 67.4 ps SS on ``top-route-8`` (FAIL), 49.2 ps on ``top-route-9``
+flat-3          flat timing, func          setup -10.5 ps SS (wrap), hold -12.9 ps FF, spread 66.4 ps (``top-route-8``)
+top-full-5      whole, top                 stopped in drc: only the stale pending slew row failed (``top-route-8``)
+top-full-6      whole, top                 FAIL: record only, setup 22.4 ps against 63.2 ps recorded and wire +2.4%; 29 passed (``top-route-9``)
+flat-4          flat timing, both modes    setup +3.0 ps SS, hold -19.6 ps FF, spread 73.8 ps (``top-route-9``)
+scan-shift-4    scan shift simulation      final netlists: tile 4 of 4, top 6 of 6 chains, 12,624 cycles (``tile-w5-r5``, ``top-route-9``)
+four-state-4    four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles (synthesis netlists)
+handoff-1       hand-off views             22 views, LEF and Liberty pins 2,267 of 2,267 ports (``top-route-8``)
+clean-1         make signoff, clean clone  stopped at the top's recovery: the top had been built on the placed tile's views (commit ``ea41649``)
+tile-full-6     whole, tile, recorded      SIGNOFF PASS, 27 passed, figures written to ``runs/signoff.csv`` (``tile-w5-r5``)
+top-full-7      whole, top, recorded       FAIL: levels, the tile's own run was emptied and running beside it; its IR and power lack the tiles (``top-route-9``)
+top-full-8      whole, top, recorded       SIGNOFF PASS, 29 passed, figures written to ``runs/signoff.csv`` (``top-route-9``)
+clean-2         make signoff, clean clone  stopped during the tile's routing, to free the machine for the recorded sign-off runs (commit ``b273cb7``)
+clean-3         make signoff, clean clone  stopped in the top's repair rounds for ``clean-4``; its tile was ``tile-w5-r5`` byte for byte (commit ``5e6e3d9``)
+flat-5          flat timing, func          reference over the top's registers: hold -6.6 ps FF, setup +3.0 ps SS (``top-route-9``)
+top-timing-1    timing, top                8 of 8 passed: setup +23.4 ps, hold +7.0 ps (``top-route-10``)
+flat-6          flat timing, both modes    setup +3.0 ps SS, hold +5.3 ps FF, spread 71.0 ps SS (``top-route-10``)
+clock-slew-3    clock slew, own script     tile 55.7 ps SS, top 49.2 ps SS, every corner and mode passes (``tile-w5-r5``, ``top-route-10``)
+top-record-1    partial, top, recorded     placement, routing and timing figures renewed in ``runs/signoff.csv`` (--record): cell area 1,048.5 to 1,084.7 um2, setup +23.4 ps, hold +7.0 ps (``top-route-10``)
+flat-7          flat timing, both modes    in ``clean-4``: setup +3.0 ps SS, hold +5.3 ps FF, spread 71.0 ps SS, 60.1 ps FF (FAIL)
+flat-8          flat timing, both modes    wrap hop setup -19.7 ps SS, hold +1.4 ps FF, spread 52.4 ps SS (``top-route-11``)
+clean-4         make signoff, clean clone  tile and top byte for byte as ``tile-w5-r5`` and ``top-route-10``; both levels SIGNOFF PASS; ends on the flat spread (commit ``be0afb0``)
+tile-full-7     whole, tile                SIGNOFF PASS, 28 passed, in ``clean-4``
+top-full-9      whole, top                 SIGNOFF PASS, 30 passed, in ``clean-4``
+four-state-5    four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles, in ``clean-4``
+clock-slew-4    clock slew, own script     tile 55.7 ps SS, top 49.2 ps SS, every corner and mode passes, in ``clean-4``
+scan-shift-5    scan shift simulation      tile 4 of 4, top 6 of 6 chains, 12,624 cycles, in ``clean-4``
+targets-1       level targets              placed tile 57.9%; Vt mix met at both levels on the final databases, in ``clean-4``
+handoff-2       hand-off views             22 views, LEF and Liberty pins 2,267 of 2,267 ports, in ``clean-4``
+tile-release-1  release, tile              SIGNOFF PASS, 28 passed, ``--release`` on the build of ``clean-4``
+top-release-1   release, top               SIGNOFF PASS, 30 passed, ``--release`` on the build of ``clean-4``
+tile-record-1   partial, tile, recorded    figures written from the build of ``clean-4``, unchanged
+top-record-2    partial, top, recorded     figures written from the build of ``clean-4``: power 351.12 to 351.27 mW
+==============  =========================  ===========================================

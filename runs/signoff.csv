@@ -11,7 +11,7 @@ fafnir_cpr,exceptions,17
 fafnir_cpr,hold_slack_ns,0.007033
 fafnir_cpr,max_delays_ns,13.832
 fafnir_cpr,period_ns,0.888
-fafnir_cpr,power_mw,351.12
+fafnir_cpr,power_mw,351.274
 fafnir_cpr,setup_slack_ns,0.023427
 fafnir_cpr,synth_cells,4901
 fafnir_cpr,timed_endpoints,12296
