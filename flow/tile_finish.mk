@@ -4,7 +4,8 @@
 
 TILE_FINAL   := $(TILE_BUILD)/final
 TILE_FINAL_VIEWS := $(foreach corner,SS TT FF, \
-                $(TILE_BUILD)/views/fafnir_tile_final_$(corner).lib $(TILE_BUILD)/views/fafnir_tile_final_$(corner).spef)
+                $(TILE_BUILD)/views/fafnir_tile_final_$(corner).lib $(TILE_BUILD)/views/fafnir_tile_final_$(corner).spef \
+                $(TILE_BUILD)/views/fafnir_tile_final_$(corner).port_clock)
 
 .PHONY: tile-cts tile-route tile-recover tile-final tile-final-views
 
@@ -14,7 +15,7 @@ tile-recover:     $(TILE_BUILD)/recovered.odb
 tile-final:       $(TILE_FINAL).gds
 tile-final-views: $(TILE_BUILD)/views/fafnir_tile_final.lef $(TILE_BUILD)/views/fafnir_tile_final.v $(TILE_FINAL_VIEWS)
 
-$(eval $(call tile_stamp,cts,flow/tile/cts.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/placed.odb))
+$(eval $(call tile_stamp,cts,flow/tile/cts.tcl flow/tile/port_clock.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/placed.odb))
 $(eval $(call tile_stamp,route,flow/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/cts.odb))
 $(eval $(call tile_stamp,route_eco,flow/tile/route_eco.tcl flow/tile/route.tcl flow/common/eco_route.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/routed_first.odb))
 $(eval $(call tile_stamp,recover,flow/tile/recover.tcl flow/common/vt_recover.tcl flow/tile/route_eco.tcl flow/tile/route.tcl $(TILE_COMMON) $(TILE_SDC),$(TILE_BUILD)/routed.odb))
@@ -88,16 +89,24 @@ $(TILE_FINAL).gds: $(TILE_FINAL).def
 # ------------------------------------------------------------------
 # Views of the final layout, one corner a session
 # ------------------------------------------------------------------
+# The clock arrival at the port registers is read on the netlist that
+# the slow corner's session writes, so the other corners wait for it.
 
 $(TILE_BUILD)/views/fafnir_tile_final.lef $(TILE_BUILD)/views/fafnir_tile_final.v \
-$(TILE_BUILD)/views/fafnir_tile_final_SS.lib $(TILE_BUILD)/views/fafnir_tile_final_SS.spef &: $(TILE_BUILD)/stamps/final_views.sha256
+$(TILE_BUILD)/views/fafnir_tile_final_SS.lib $(TILE_BUILD)/views/fafnir_tile_final_SS.spef \
+$(TILE_BUILD)/views/fafnir_tile_final_SS.port_clock &: $(TILE_BUILD)/stamps/final_views.sha256
 	$(call tile_run,final_views_ss,$(TILE_OPENROAD) flow/tile/views_final.tcl,CORNER=SS)
 	$(call tile_run,views_clock_ss,sta -exit flow/tile/views_clock.tcl,CORNER=SS)
 
-$(TILE_BUILD)/views/fafnir_tile_final_TT.lib $(TILE_BUILD)/views/fafnir_tile_final_TT.spef &: $(TILE_BUILD)/stamps/final_views.sha256
+$(TILE_BUILD)/views/fafnir_tile_final_TT.lib $(TILE_BUILD)/views/fafnir_tile_final_TT.spef \
+$(TILE_BUILD)/views/fafnir_tile_final_TT.port_clock &: $(TILE_BUILD)/stamps/final_views.sha256 \
+| $(TILE_BUILD)/views/fafnir_tile_final.v
 	$(call tile_run,final_views_tt,$(TILE_OPENROAD) flow/tile/views_final.tcl,CORNER=TT)
+	$(call tile_run,views_clock_tt,sta -exit flow/tile/views_clock.tcl,CORNER=TT)
 
-$(TILE_BUILD)/views/fafnir_tile_final_FF.lib $(TILE_BUILD)/views/fafnir_tile_final_FF.spef &: $(TILE_BUILD)/stamps/final_views.sha256
+$(TILE_BUILD)/views/fafnir_tile_final_FF.lib $(TILE_BUILD)/views/fafnir_tile_final_FF.spef \
+$(TILE_BUILD)/views/fafnir_tile_final_FF.port_clock &: $(TILE_BUILD)/stamps/final_views.sha256 \
+| $(TILE_BUILD)/views/fafnir_tile_final.v
 	$(call tile_run,final_views_ff,$(TILE_OPENROAD) flow/tile/views_final.tcl,CORNER=FF)
 	$(call tile_run,views_clock_ff,sta -exit flow/tile/views_clock.tcl,CORNER=FF)
 

@@ -19,7 +19,10 @@ TILE_LEF    ?= $(call tile_view,.lef)
 TILE_LIB_SS ?= $(call tile_view,_SS.lib)
 TILE_LIB_TT ?= $(call tile_view,_TT.lib)
 TILE_LIB_FF ?= $(call tile_view,_FF.lib)
-TOP_TILE    := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
+# The mean clock arrival at the tile's port registers, which the top's
+# tree balances its registers to, comes beside the final views.
+TILE_PORT_CLOCK ?= $(wildcard $(TILE_VIEWS)/fafnir_tile_final_*.port_clock)
+TOP_TILE    := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_PORT_CLOCK)
 
 TOP_ENV     := TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) \
                TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_TT=$(TILE_LIB_TT) TILE_LIB_FF=$(TILE_LIB_FF)

@@ -52,6 +52,8 @@ if {$step eq "tree"} {
     source flow/common/design_setup.tcl
     read_checked_sdc $::env(CLOCK_SDC)
     set_routing_layers -signal M2-M5 -clock M4-M5
+    source flow/tile/port_clock.tcl
+    set port_registers [port_register_names]
 
     # The tree is built to the clock slew limit at the slow corner, so
     # that the typical corner keeps a margin under it. SLVT buffers take
@@ -160,54 +162,16 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
     read_checked_sdc $::env(CLOCK_SDC)
 
-    # The input port budgets leave a narrow window between setup at the
-    # slow corner and hold at the fast one, which only a register near
-    # the mean arrival can meet. Input registers that are clocked late
-    # therefore move one level up the tree, onto the input net of their
-    # leaf buffer, where that buffer's driver is near and has few such
-    # extra loads. A move that breaks the clock slew limit is undone.
-    set port_skew   3.0
-    set move_reach  15.0
-    set move_limit  4
-    set mean [mean_clock_arrival clk]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    tee -quiet -variable input_paths [list report_checks -from [all_inputs -no_clocks] \
-        -group_path_count 100000 -endpoint_path_count 1 -format end]
-    set moves {}
-    set added {}
-    foreach line [split $input_paths "\n"] {
-        if {![regexp {^(\S+)/D\s} $line -> name]} continue
-        set clock_pin [get_pins -quiet $name/CLK]
-        if {![llength $clock_pin]} continue
-        set latency [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
-        if {$latency < $mean + $port_skew} continue
-        set iterm [sta::sta_to_db_pin $clock_pin]
-        set leaf_net [$iterm getNet]
-        set leaf [[$leaf_net getFirstOutput] getInst]
-        if {![string match BUF* [[$leaf getMaster] getName]]} continue
-        set parent [[$leaf findITerm A] getNet]
-        set driver [[$parent getFirstOutput] getInst]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getOrigin] driver_x driver_y
-        lassign [[$iterm getInst] getOrigin] x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $move_reach} continue
-        if {[dict exists $added [$parent getName]] && [dict get $added [$parent getName]] >= $move_limit} continue
-        dict incr added [$parent getName]
-        $iterm disconnect
-        $iterm connect $parent
-        lappend moves [list $clock_pin $iterm $leaf_net]
-    }
+    # Flat timing reads the spread of the port registers' clock over the
+    # whole column, so the split buffers are moved up to the depth of
+    # their neighbors and the port registers brought within a few
+    # picoseconds of each other (flow/tile/port_clock.tcl).
+    level_split_buffers [mean_clock_arrival clk] $slew_target
+    balance_port_clocks $port_registers 4.0 $slew_target
+    detailed_placement
+    global_connect
     estimate_parasitics -placement
-    set undone 0
-    foreach move $moves {
-        lassign $move clock_pin iterm leaf_net
-        if {[get_property $clock_pin slew_max] <= $clock_slew_limit} continue
-        $iterm disconnect
-        $iterm connect $leaf_net
-        incr undone
-    }
-    puts "cts: [expr {[llength $moves] - $undone}] input registers moved up the tree, $undone moves undone"
-    estimate_parasitics -placement
+    report_port_clocks $port_registers $report_dir/cts_port_clock.txt
 
     set setup_margin 10
     estimate_parasitics -placement

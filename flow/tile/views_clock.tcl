@@ -47,9 +47,23 @@ set input_early [tcl::mathfunc::min {*}[lmap pin $clock_inputs { get_property $p
 set input_late  [tcl::mathfunc::max {*}[lmap pin $clock_inputs { get_property $pin arrival_max_rise }]]
 set early [lmap pin [dict values $port_registers] { expr {[get_property $pin arrival_min_rise] - $input_early} }]
 set late  [lmap pin [dict values $port_registers] { expr {[get_property $pin arrival_max_rise] - $input_late} }]
+set means [lmap pin [dict values $port_registers] {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}]
+set mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+
+# The top balances its own registers to each tile's clock pin plus the
+# mean clock arrival at the port registers below the tile's clk port,
+# which this file gives it beside the timing view.
+set handle [open $views_dir/fafnir_tile_final_$corner.port_clock w]
+puts $handle [format "mean clock arrival at the port registers %.1f ps" $mean]
+close $handle
+
 set report [open $::env(TILE_BUILD)/reports/views_clock_$corner.txt w]
 puts $report [format "port registers %d, clock pin slew %s ps" [dict size $port_registers] [dict get $clock_pin_slew $corner]]
 puts $report [format "clock inputs at %.1f to %.1f ps" $input_early $input_late]
 puts $report [format "clock inputs to port registers, early %.1f ps, late %.1f ps" \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+puts $report [format "port registers' mean clock arrival %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $mean]
 close $report

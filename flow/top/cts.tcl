@@ -90,85 +90,107 @@ if {$step eq "tree"} {
     set clock_net [[$block findBTerm clk] getNet]
     set sinks [$clock_net getITerms]
 
+    # Buffers that share a channel stand in lanes a few microns apart.
+    set lane [ord::microns_to_dbu 3.0]
+    set half [expr {$pitch / 2}]
+
+    # Every node of the tree below the root stands in a channel, and its
+    # two children stand the same length of wire from it: the nodes that
+    # drive tiles 2j and 2j+2 (tiles 4i+0 and 4i+2, 4i+1 and 4i+3) sit
+    # in the channel between, one pitch from each. Pairing neighbors
+    # instead, as an earlier tree did, left one tile of each pair a pitch
+    # more wire, and those tiles 10 ps later at SS. Each leaf stands at
+    # its tile's clock pin. Nets span at most two pitches of wire, since
+    # nets of four pitches broke the 60 ps slew limit at SS on their wire
+    # alone, so the longer hops have a repeater every pitch.
+    #
     # Trunk from the pin down the column centre, one buffer in every
-    # channel, to the root between tiles 7 and 8. Hops of two pitches
-    # read 67 ps at SS once routed.
+    # channel, to the root half a pitch west of the centre in the channel
+    # above tile 7. The root drives the node above tile 7, half a pitch
+    # east, and the node above tile 8, a pitch below itself: one pitch
+    # of wire to each.
     set trunk [clock_buffer clk_trunk_0 $clock_buffer_cell $middle_x [expr {[$core yMax] - 2 * $row_height}]]
     foreach load $sinks { $load disconnect }
     [$trunk findITerm A] connect $clock_net
-    foreach {level k} {1 1 2 2 3 3 4 4 5 5 6 6 7 7} {
-        set next [clock_buffer clk_trunk_$level $clock_buffer_cell $middle_x [above $k]]
+    for {set k 1} {$k <= 6} {incr k} {
+        set next [clock_buffer clk_trunk_$k $clock_buffer_cell [expr {$middle_x - 5 * $lane}] [above $k]]
         drive $trunk [list [$next findITerm A]]
         set trunk $next
     }
-    set root [clock_buffer clk_root $clock_buffer_cell $middle_x [above 8]]
+    set root [clock_buffer clk_root $clock_buffer_cell [expr {$middle_x - $half}] [above 7]]
     drive $trunk [list [$root findITerm A]]
 
-    # Below the root every hop is one pitch, so that a net spans at most
-    # two pitches of wire, and both halves of the tree have the same
-    # buffers. Nets of four pitches broke the 60 ps slew limit at SS on
-    # their wire alone. The root reaches the branches between tiles 3
-    # and 4 and between 11 and 12 through three repeaters each.
-    set north $root
-    set south $root
-    foreach {level north_k south_k} {0 7 9 1 6 10 2 5 11} {
-        set next_north [clock_buffer clk_repeater_n$level $clock_buffer_cell $middle_x [above $north_k]]
-        set next_south [clock_buffer clk_repeater_s$level $clock_buffer_cell $middle_x [above $south_k]]
-        if {$north eq $south} {
-            drive $root [list [$next_north findITerm A] [$next_south findITerm A]]
-        } else {
-            drive $north [list [$next_north findITerm A]]
-            drive $south [list [$next_south findITerm A]]
+    # Repeaters in each channel between channels from_k and to_k, each
+    # driving the next; returns the first and the last, or two empty
+    # names where the channels are neighbors.
+    proc chain {name from_k to_k lane_x} {
+        set step [expr {$to_k > $from_k ? 1 : -1}]
+        set previous ""
+        set first ""
+        for {set k [expr {$from_k + $step}]} {$k != $to_k} {incr k $step} {
+            set repeater [clock_buffer ${name}_$k $::clock_buffer_cell $lane_x [above $k]]
+            if {$previous eq ""} {
+                set first $repeater
+            } else {
+                drive $previous [list [$repeater findITerm A]]
+            }
+            set previous $repeater
         }
-        set north $next_north
-        set south $next_south
+        return [list $first $previous]
     }
-    set north_branch [clock_buffer clk_branch_0 $clock_buffer_cell $middle_x [above 4]]
-    set south_branch [clock_buffer clk_branch_1 $clock_buffer_cell $middle_x [above 12]]
-    drive $north [list [$north_branch findITerm A]]
-    drive $south [list [$south_branch findITerm A]]
 
-    # Each branch reaches its two groups of four tiles, between tiles 1
-    # and 2, 5 and 6, 9 and 10, 13 and 14, through a repeater one pitch
-    # from each.
-    set groups {}
-    foreach {branch group} [list $north_branch 0 $north_branch 1 $south_branch 2 $south_branch 3] {
-        set k [expr {4 * $group + 2}]
-        set near [expr {$group % 2 ? $k - 1 : $k + 1}]
-        set repeater [clock_buffer clk_repeater_g$group $clock_buffer_cell $middle_x [above $near]]
-        dict set groups $group [clock_buffer clk_group_$group $clock_buffer_cell $middle_x [above $k]]
-        dict lappend branch_loads $branch [$repeater findITerm A]
-        drive $repeater [list [[dict get $groups $group] findITerm A]]
+    # Node positions: level 3 above tiles 7 and 8, level 2 above tiles
+    # 3, 4, 11 and 12, level 1 above tiles 1, 2, 5, 6, 9, 10, 13 and 14.
+    # The level-3 nodes' chains run beside them, half a pitch east and
+    # west of the centre, and end half a pitch from the level-2 nodes,
+    # which stand a lane west (3, 11) and east (4, 12) of the centre.
+    # A chain of a level-2 node runs in a lane that gives both level-2
+    # nodes' chains three lanes of wire across to the level-1 nodes. The
+    # lanes: trunk -5, leaves 0, level-1 nodes +2, register taps +4.
+    set node(7)  [clock_buffer clk_node_7  $clock_buffer_cell [expr {$middle_x + $half}] [above 7]]
+    set node(8)  [clock_buffer clk_node_8  $clock_buffer_cell [expr {$middle_x - $half}] [above 8]]
+    drive $root [list [$node(7) findITerm A] [$node(8) findITerm A]]
+    foreach {k x} {3 -1 11 -1 4 1 12 1} {
+        set node($k) [clock_buffer clk_node_$k $clock_buffer_cell [expr {$middle_x + $x * $lane}] [above $k]]
     }
-    drive $north_branch [dict get $branch_loads $north_branch]
-    drive $south_branch [dict get $branch_loads $south_branch]
+    foreach k {1 2 5 6 9 10 13 14} {
+        set node($k) [clock_buffer clk_node_$k $clock_buffer_cell [expr {$middle_x + 2 * $lane}] [above $k]]
+    }
 
-    # ------------------------------------------------------------------
-    # Tile leaves
-    # ------------------------------------------------------------------
-    # Each pair of tiles has a buffer in the channel between them, one
-    # pitch from each of its two group's pair buffers. The pair's upper
-    # leaf stands in the channel above its tile, one pitch up, and the
-    # lower one in the pair's own channel, one pitch sideways, so that
-    # wire from the pair buffer to either leaf is one pitch. A group
-    # buffer driving four leaves over four pitches of wire gave 97 ps at
-    # the far leaves at SS.
-    set pairs {}
-    for {set pair 0} {$pair < 8} {incr pair} {
-        dict set pairs $pair [clock_buffer clk_pair_$pair $clock_buffer_cell $middle_x [above [expr {2 * $pair + 1}]]]
+    # Each node drives two chains, one up and one down, of equal length;
+    # a chain's last repeater, or the node itself, drives the child.
+    set children {7 {3 11} 8 {4 12} 3 {1 5} 4 {2 6} 11 {9 13} 12 {10 14}}
+    set chain_x [dict create \
+        7 [expr {$middle_x + $half - $lane}] 8 [expr {$middle_x - $half + $lane}] \
+        3 [expr {$middle_x - $lane}] 11 [expr {$middle_x - $lane}] \
+        4 [expr {$middle_x + 3 * $lane}] 12 [expr {$middle_x + 3 * $lane}]]
+    dict for {parent pair} $children {
+        set loads {}
+        foreach child $pair {
+            lassign [chain clk_chain_${parent}_$child $parent $child [dict get $chain_x $parent]] first last
+            if {$first eq ""} {
+                lappend loads [$node($child) findITerm A]
+            } else {
+                lappend loads [$first findITerm A]
+                drive $last [list [$node($child) findITerm A]]
+            }
+        }
+        drive $node($parent) $loads
     }
+
+    # Tile leaves at the clock pins; each level-1 node drives the leaves
+    # of the tiles one channel above and below it.
     set leaves {}
     set leaf_x {}
     for {set k 0} {$k < 16} {incr k} {
-        set x [expr {$k % 2 ? $middle_x + $pitch : $middle_x}]
-        set leaf [clock_buffer clk_leaf_$k $clock_buffer_cell $x [above $k]]
+        set leaf [clock_buffer clk_leaf_$k $clock_buffer_cell $middle_x [above $k]]
         drive $leaf [list [[lindex $tiles $k] findITerm clk]]
         lappend leaves $leaf
-        lappend leaf_x $x
+        lappend leaf_x [expr {$middle_x + 4 * $lane}]
     }
-    for {set pair 0} {$pair < 8} {incr pair} {
-        drive [dict get $pairs $pair] [list [[lindex $leaves [expr {2 * $pair}]] findITerm A] \
-                                            [[lindex $leaves [expr {2 * $pair + 1}]] findITerm A]]
+    foreach k {1 2 5 6 9 10 13 14} {
+        drive $node($k) [list [[lindex $leaves [expr {$k - 1}]] findITerm A] \
+                              [[lindex $leaves [expr {$k + 1}]] findITerm A]]
     }
 
     # ------------------------------------------------------------------
@@ -203,14 +225,10 @@ if {$step eq "tree"} {
         drive $tap $registers
         dict set taps $k $tap
     }
-    set strip_tap [clock_buffer clk_tap_strip $clock_buffer_cell $middle_x [above 0]]
+    set strip_tap [clock_buffer clk_tap_strip $clock_buffer_cell [expr {$middle_x + 5 * $lane}] [above 0]]
     set strip_net [drive $strip_tap $strip_registers]
     puts "cts: [llength $strip_registers] registers in the top strip, [llength [concat {*}[dict values $tile_registers]]] beside the tiles"
 
-    for {set group 0} {$group < 4} {incr group} {
-        drive [dict get $groups $group] [list [[dict get $pairs [expr {2 * $group}]] findITerm A] \
-                                              [[dict get $pairs [expr {2 * $group + 1}]] findITerm A]]
-    }
     dict for {k tap} $taps {
         [$tap findITerm A] connect [[[lindex $leaves $k] findITerm Y] getNet]
     }

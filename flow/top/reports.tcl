@@ -9,10 +9,24 @@ proc arrival {pin} {
     return [expr {($late + $early) / 2.0}]
 }
 
-# The tile's own insertion delay at this corner, from its timing view:
-# midway between the rising min and max clock tree paths.
+# The tile's own insertion delay at this corner: the mean clock arrival
+# at its port registers below its clk port, which the tile flow writes
+# beside the timing view of the final layout. The views of the placed
+# tile have no such file; for them it is the midpoint of the view's
+# rising min and max clock tree paths.
 proc tile_insertion {} {
-    set channel [open $::env(TILE_LIB_$::corner)]
+    set lib $::env(TILE_LIB_$::corner)
+    set port_clock [file rootname $lib].port_clock
+    if {[string match *_final_* [file tail $lib]]} {
+        set channel [open $port_clock]
+        set line [gets $channel]
+        close $channel
+        if {![regexp {port registers ([0-9.]+) ps} $line -> value]} {
+            error "$port_clock gives no mean clock arrival"
+        }
+        return $value
+    }
+    set channel [open $lib]
     set kind ""
     while {[gets $channel line] >= 0} {
         if {[regexp {timing_type : (min|max)_clock_tree_path} $line -> found]} { set kind $found }
@@ -25,6 +39,7 @@ proc tile_insertion {} {
     if {![info exists path(min)] || ![info exists path(max)]} {
         error "the tile view has no clock tree path"
     }
+    puts "clock: tile insertion from the view's clock tree path, since $lib is not of the final layout"
     return [expr {($path(min) + $path(max)) / 2.0}]
 }
 
@@ -151,8 +166,9 @@ proc repair_clock_slew {target refresh} {
 # leaf takes the weakest size that brings its tile pin nearer the latest
 # one, and each register tap then gets delay buffers ahead of it, so
 # that the tap still drives the long wire to its registers, until they
-# are within half a buffer of the tile registers' mean arrival (tile pin
-# plus the tile's insertion from its view). The refresh script updates
+# are within half a buffer of the tile port registers' mean arrival
+# (tile pin plus tile_insertion), and the buffer next to each tap is
+# sized to the nearest arrival (tune_tap_delays). The refresh script updates
 # the parasitics after each change: estimates before routing, nothing
 # after it, where the extracted parasitics of the unchanged nets stand.
 proc balance_clock {refresh} {
@@ -225,6 +241,63 @@ proc balance_clock {refresh} {
         uplevel #0 $refresh
     }
     puts "clock: $added delay buffers ahead of the register taps"
+    tune_tap_delays $tap_registers $tile_pins $insertion $refresh
+}
+
+# A buffer's step leaves each tap's group up to half a step from the
+# target. The delay buffer next to each tap then takes the size that
+# brings the group's mean nearest the target, and a group still more
+# than 5 ps early gets one more buffer, sized the same way and taken out
+# again where no size helps.
+proc tune_tap_delays {tap_registers tile_pins insertion refresh} {
+    set block [ord::get_db_block]
+    set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+    set target [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { arrival $pin }]] / 16.0 + $insertion}]
+    set resized 0
+    set added 0
+    dict for {tap names} $tap_registers {
+        set error [expr {[mean_arrival $names] - $target}]
+        set tap_input [$tap findITerm A]
+        set delay [[[$tap_input getNet] getFirstOutput] getInst]
+        set fresh 0
+        if {![string match "[$tap getName]_delay*" [$delay getName]]} {
+            if {$error > -5.0} continue
+            lassign [$tap getLocation] x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$tap getName]/A] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name "[$tap getName]_delay" -net_name "[$tap getName]_delay_net"
+            set delay [[[$tap_input getNet] getFirstOutput] getInst]
+            set fresh 1
+        }
+        set cell [get_cells [$delay getName]]
+        set kept [get_property $cell ref_name]
+        set best_error [expr {$fresh ? 1e9 : abs($error)}]
+        foreach size $sizes {
+            replace_cell $cell ${size}_ASAP7_75t_SL
+            uplevel #0 $refresh
+            set trial [expr {abs([mean_arrival $names] - $target)}]
+            if {$trial < $best_error && [output_slew $cell] <= $::clock_slew_target} {
+                set best_error $trial
+                set kept ${size}_ASAP7_75t_SL
+            }
+        }
+        if {$fresh && $best_error >= abs($error)} {
+            # No size helps: the tap goes back on its leaf's net.
+            set input_net [[$delay findITerm A] getNet]
+            set own [$tap_input getNet]
+            $tap_input disconnect
+            [$delay findITerm A] disconnect
+            $tap_input connect $input_net
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $own
+            uplevel #0 $refresh
+            continue
+        }
+        replace_cell $cell $kept
+        uplevel #0 $refresh
+        if {$fresh} { incr added } else { incr resized }
+    }
+    puts "clock: $resized delay buffers sized and $added added to bring the taps to the target"
 }
 
 # Clock pins of the tiles and of the top's registers, by group
@@ -248,7 +321,7 @@ proc report_clock_balance {file} {
     set insertion [tile_insertion]
     set groups [clock_groups]
     set handle [open $file w]
-    puts $handle [format "Clock balance at %s, tile insertion from its view %.1f ps" $::corner $insertion]
+    puts $handle [format "Clock balance at %s, tile insertion to its port registers %.1f ps" $::corner $insertion]
     puts $handle ""
     puts $handle [format "%-34s %6s %9s %9s %9s" group pins "min ps" "max ps" "spread"]
     set effective {}

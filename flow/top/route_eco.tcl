@@ -20,8 +20,9 @@ proc open_checkpoint {odb} {
 
 # Balances the routed column tree on extracted parasitics, where the
 # tile pins spread more than their placement estimate. The aim is the
-# spread of the effective arrivals: each tile pin plus the tile's
-# insertion from its view, and each top register. While the earliest of
+# spread of the effective arrivals: each tile pin plus the mean clock
+# arrival at the tile's port registers (tile_insertion), and each top
+# register. While the earliest of
 # them is a tile pin, its leaf takes the size that lifts it and gives
 # the narrowest spread, no more than a picosecond wider than before,
 # among the sizes that keep its loads under 56 ps;
