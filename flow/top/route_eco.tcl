@@ -80,6 +80,8 @@ proc balance_routed_clock {} {
         return [list $low $high $earliest $ends]
     }
 
+    size_routed_clock $tile_pins $insertion $taps $slew_target
+
     set changes 0
     for {set round 0} {$round < 40} {incr round} {
         lassign [effective_range $tile_pins $insertion $taps] low high earliest ends
@@ -128,6 +130,74 @@ proc balance_routed_clock {} {
     }
     lassign [effective_range $tile_pins $insertion $taps] low high
     puts [format "clock: %d changes to the routed tree, spread %.1f ps" $changes [expr {$high - $low}]]
+}
+
+# Routing takes the two halves of the column tree onto different
+# layers: the half below the node above tile 7 runs a pitch more across
+# the column and the half below the node above tile 8 a pitch more along
+# it, and their tile pins came out 8 ps apart at SS where the estimate
+# had them within 3 ps. Before the search above, the cells of the tree
+# are sized on the extracted parasitics, each to the size that gives the
+# narrowest spread of its measure with its loads under the slew target:
+# the two nodes below the root and then every leaf, twice, for the tile
+# pins' spread, and then the delay buffer next to each register tap, and
+# the tap, for the distance of its group's mean from the tile pins'
+# mean plus the tile's insertion.
+proc size_routed_cell {cell sizes slew_target measure} {
+    set kept [get_property $cell ref_name]
+    set best $kept
+    set best_value [uplevel 1 $measure]
+    set start $best_value
+    foreach size $sizes {
+        set master ${size}_ASAP7_75t_SL
+        if {$master eq $kept} continue
+        replace_cell $cell $master
+        if {[output_slew $cell] > $slew_target} continue
+        set value [uplevel 1 $measure]
+        if {$value < $best_value - 0.1} {
+            set best $master
+            set best_value $value
+        }
+    }
+    replace_cell $cell $best
+    return [expr {$best ne $kept}]
+}
+
+proc size_routed_clock {tile_pins insertion taps slew_target} {
+    set pin_spread {
+        set times [lmap pin $tile_pins { arrival $pin }]
+        expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+    }
+    set times [lmap pin $tile_pins { arrival $pin }]
+    set before [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set changed 0
+    foreach name {clk_node_7 clk_node_8} {
+        incr changed [size_routed_cell [get_cells $name] {BUFx8 BUFx12f BUFx16f BUFx24} $slew_target $pin_spread]
+    }
+    for {set pass 0} {$pass < 2} {incr pass} {
+        for {set k 0} {$k < 16} {incr k} {
+            incr changed [size_routed_cell [get_cells clk_leaf_$k] {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} $slew_target $pin_spread]
+        }
+    }
+    set times [lmap pin $tile_pins { arrival $pin }]
+    set after [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "clock: %d tree cells resized, tile pins %.1f to %.1f ps apart" $changed $before $after]
+
+    set target [expr {[tcl::mathop::+ {*}$times] / 16.0 + $insertion}]
+    set tuned 0
+    dict for {tap pins} $taps {
+        set distance {
+            set sum 0.0
+            foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
+            expr {abs($sum / [llength $pins] - $target)}
+        }
+        set driver [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+        if {[string match "[$tap getName]_delay*" [$driver getName]]} {
+            incr tuned [size_routed_cell [get_cells [$driver getName]] {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} $slew_target $distance]
+        }
+        incr tuned [size_routed_cell [get_cells [$tap getName]] {BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} $slew_target $distance]
+    }
+    puts "clock: $tuned tap and delay buffers resized"
 }
 
 # ------------------------------------------------------------------
