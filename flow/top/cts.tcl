@@ -181,12 +181,10 @@ if {$step eq "tree"} {
     # Tile leaves at the clock pins; each level-1 node drives the leaves
     # of the tiles one channel above and below it.
     set leaves {}
-    set leaf_x {}
     for {set k 0} {$k < 16} {incr k} {
         set leaf [clock_buffer clk_leaf_$k $clock_buffer_cell $middle_x [above $k]]
         drive $leaf [list [[lindex $tiles $k] findITerm clk]]
         lappend leaves $leaf
-        lappend leaf_x [expr {$middle_x + 4 * $lane}]
     }
     foreach k {1 2 5 6 9 10 13 14} {
         drive $node($k) [list [[lindex $leaves [expr {$k - 1}]] findITerm A] \
@@ -198,41 +196,54 @@ if {$step eq "tree"} {
     # ------------------------------------------------------------------
     # The top's registers take their clock from a tap on the output of a
     # tile's leaf, so a delay chain can bring them to the arrival of the
-    # tile registers. The registers beside a tile take the tap of that
-    # tile, and those of the top strip take a tap of their own on the
-    # leaf of tile 0, so that the leaves' input nets carry no taps.
+    # tile registers. The registers beside a tile take the taps of that
+    # tile, and those of the top strip taps of their own on the leaf of
+    # tile 0, so that the leaves' input nets carry no taps. The registers
+    # more than 50 um west or east of the column centre take a tap of
+    # their own (names ending in w or e): one register in the west side
+    # strip, on the tap of the registers at the centre, came out 60 ps
+    # after the rest behind the slew repair's buffers on the way.
     set strip_bottom [[[lindex $tiles 0] getBBox] yMax]
-    set tile_registers {}
-    set strip_registers {}
+    set side_reach [ord::microns_to_dbu 50.0]
+    set groups {}
     foreach iterm $sinks {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
         lassign [$inst getLocation] x y
+        set side ""
+        if {$x < $middle_x - $side_reach} { set side w }
+        if {$x > $middle_x + $side_reach} { set side e }
         if {$y >= $strip_bottom} {
-            lappend strip_registers $iterm
+            dict lappend groups strip$side $iterm
             continue
         }
         set nearest 0
         for {set k 1} {$k < 16} {incr k} {
             if {abs($y - [lindex $pin_y $k]) < abs($y - [lindex $pin_y $nearest])} { set nearest $k }
         }
-        dict lappend tile_registers $nearest $iterm
+        dict lappend groups $nearest$side $iterm
     }
 
     set taps {}
-    dict for {k registers} $tile_registers {
-        set tap [clock_buffer clk_tap_$k $clock_buffer_cell [lindex $leaf_x $k] [above $k]]
+    set counts {}
+    dict for {group registers} $groups {
+        regexp {^(strip|[0-9]+)([we]?)$} $group -> k side
+        set lane_x [dict get {"" 4 w 3 e 5} $side]
+        if {$k eq "strip"} {
+            set x [expr {$middle_x + ($lane_x + 1) * $lane}]
+            set leaf 0
+            set channel 0
+        } else {
+            set x [expr {$middle_x + $lane_x * $lane}]
+            set leaf $k
+            set channel $k
+        }
+        set tap [clock_buffer clk_tap_$group $clock_buffer_cell $x [above $channel]]
         drive $tap $registers
-        dict set taps $k $tap
+        [$tap findITerm A] connect [[[lindex $leaves $leaf] findITerm Y] getNet]
+        dict incr counts [expr {$k eq "strip" ? "strip" : "tiles"}] [llength $registers]
     }
-    set strip_tap [clock_buffer clk_tap_strip $clock_buffer_cell [expr {$middle_x + 5 * $lane}] [above 0]]
-    set strip_net [drive $strip_tap $strip_registers]
-    puts "cts: [llength $strip_registers] registers in the top strip, [llength [concat {*}[dict values $tile_registers]]] beside the tiles"
-
-    dict for {k tap} $taps {
-        [$tap findITerm A] connect [[[lindex $leaves $k] findITerm Y] getNet]
-    }
-    [$strip_tap findITerm A] connect [[[lindex $leaves 0] findITerm Y] getNet]
+    puts "cts: [dict get $counts strip] registers in the top strip, [dict get $counts tiles] beside the tiles, [dict size $groups] taps"
     detailed_placement
     foreach inst [$block getInsts] {
         if {[string match clk_* [$inst getName]]} { $inst setPlacementStatus FIRM }

@@ -176,7 +176,7 @@ proc balance_clock {refresh} {
     set tiles [column_tiles]
     set tap_registers {}
     foreach inst [$block getInsts] {
-        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
+        if {![regexp {^clk_tap_(strip|[0-9]+)[we]?$} [$inst getName]]} continue
         dict set tap_registers $inst [clock_sinks $inst]
     }
 
@@ -342,7 +342,7 @@ proc report_clock_balance {file} {
     puts $handle ""
     puts $handle "Top registers by clock tap"
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
+        if {![regexp {^clk_tap_(strip|[0-9]+)[we]?$} [$inst getName]]} continue
         set times [lmap name [clock_sinks $inst] { arrival [get_pins $name/CLK] }]
         if {![llength $times]} continue
         set low  [tcl::mathfunc::min {*}$times]

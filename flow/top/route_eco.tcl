@@ -41,7 +41,7 @@ proc balance_routed_clock {} {
     set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/clk" }]
     set taps {}
     foreach inst [$block getInsts] {
-        if {![regexp {^clk_tap_(strip|[0-9]+)$} [$inst getName]]} continue
+        if {![regexp {^clk_tap_(strip|[0-9]+)[we]?$} [$inst getName]]} continue
         set names [clock_sinks $inst]
         if {[llength $names]} { dict set taps $inst [lmap name $names { get_pins $name/CLK }] }
     }
