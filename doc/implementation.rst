@@ -496,8 +496,35 @@ of each corner in a session of its own. Each round legalizes only its
 new and resized cells, with the others locked, and then routes the
 whole tile again on its guides, since a detailed route on the routed
 database stopped on pins without an access point on nets that the
-round had not touched. The figures of the final tile are given in the
-table below (run record "Tile closure with views for flat timing");
+round had not touched.
+
+The registers behind the tile's data ports meet the top's registers and
+the other tiles' port registers, and flat timing reads the spread of
+their clock over the whole column (section 12). Two steps of the tree
+stage therefore balance them on the placement estimate at SS
+(``flow/tile/port_clock.tcl``). The slew repair's split buffer, which
+relieved an upper branch across the tile's west half and put a buffer
+level ahead of six of the sixteen leaves, moves up to the input net of
+that branch's driver, so that both stand at one depth, in the size that
+brings its registers nearest the mean register arrival: its 72
+registers went from 35.7 to 5.8 ps after that mean. Then the port
+registers only take delay: those more than 8 ps before the latest, on
+each clock net, get a buffer of their own on that net, sized to bring
+their mean within 4 ps of the latest, and a second where one is not
+enough, none of them past the latest; a buffer that brings its group no
+nearer is taken out. Moving late groups up the tree instead loaded the
+nets there and delayed every register below them, and was dropped. On
+the tree of run ``tile-w5-r7`` the port registers came from 201.3 to
+250.7 ps to 212.2 to 227.3 ps at the tree stage, with 25 buffers over
+40 groups, and the view of its final layout gives their mean clock
+arrival 180.6 to 199.7 ps below the clock pin at SS (170.5 to 221.5 ps
+in ``tile-w5-r5``) and 114.4 to 136.7 ps at FF (108.1 to 152.5 ps).
+The port registers now stand about 9 ps after the mean register arrival
+at the tree stage. ``views_clock.tcl`` writes their mean beside each
+corner's timing view (190.3, 147.5 and 125.3 ps at SS, TT and FF), and
+the top balances its own registers to it.
+
+The figures of the final tile are given in the table below (run record "Tile closure with views for flat timing");
 ``signoff run signoff/fafnir_tile.toml`` on its final database and GDS
 gave the figures.
 
@@ -517,6 +544,13 @@ cells as placed, logic cells              32,726, 29,352
 power at the workload                     21.5 mW
 leakage at TT (power run)                 45.6 uW
 ========================================  ==============================
+
+The table gives the tile of release 1.0. The present flow, with the
+port register clock balance above, gave the tile of run ``tile-w5-r7``
+(sign-off run ``tile-full-8``, SIGNOFF PASS): setup +2.9, +36.8 and
++53.7 ps at SS, TT and FF, hold +5.1, +7.6 and +8.3 ps, SLVT 7.6% and
+RVT 73.4% of 32,642 cells, 54.4 uW at TT after the leakage recovery,
+a cell area of 4,205.5 um2 and 21.6 mW at the workload.
 
 Synthesis replaces the registers of bit 0 of the arctangent's angle in
 stages 10 to 13 by their constant, since each stage adds or subtracts
@@ -546,23 +580,49 @@ that in its hold repairs (section 12).
 ==============
 
 The top's clock tree is built by hand from the north pin: a trunk down
-the column centre with a buffer in every channel to the channel between
-tiles 7 and 8, three repeaters to each branch between tiles 3 and 4 and
-between 11 and 12, a repeater to each group of four tiles, a buffer for
-each pair of tiles in the channel between them, and a leaf for each
-tile, so that every net below the root spans at most two pitches of
-wire. Longer nets broke the 60 ps limit at SS on their wire alone
-(103.1 ps at the group nets of run ``top-route-7``, 67.4 ps at the
-two-pitch trunk of run ``top-route-8``). The top's own registers take
-their clock from a tap on the output of their tile's leaf, with delay
-buffers ahead of the tap that bring them to the tile pins plus the
-tiles' insertion from their views, and ``cfg_clk`` stays in the top
-strip. The slews are repaired on an M4 wire estimate, since global
-routing takes the clock nets down to M4 too, where routed slews of long
-nets came out 1.6 times the estimate on M6, and the tree is balanced on
-the M6 estimate. The tile pitch is 47.52 um (a channel of 9.72 um), so
-that every tile's side pins fall on the top's M4 tracks, and the die is
-199.530 x 775.980 um.
+the column centre with a buffer in every channel to the root, half a
+pitch west of the centre in the channel above tile 7, and below it a
+binary tree whose every node stands in a channel one equal length of
+wire from each of its two children. The nodes of the first level stand
+in the channel between tiles 2j and 2j+2 and drive those two tiles'
+leaves, one pitch away; those of the second level stand above tiles 3,
+4, 11 and 12, two pitches from their children; those of the third above
+tiles 7 and 8, four pitches from theirs; and the root drives those two,
+one half a pitch east of the root and one a pitch below it. The hops of
+two and four pitches have a repeater in every channel, so that every
+net spans at most two pitches of wire: longer nets broke the 60 ps
+limit at SS on their wire alone (103.1 ps at the group nets of run
+``top-route-7``, 67.4 ps at the two-pitch trunk of run
+``top-route-8``). Each leaf stands at its tile's clock pin. The earlier
+tree paired neighboring tiles, which left one tile of each pair a pitch
+more wire after its leaf and those eight tiles 10 ps later at SS on the
+placement estimate, 17.7 ps in all once routed (run ``top-route-10``);
+the tree of pairs two apart gave the tile pins within 2.6 ps on the
+same estimate (run record "Port register clock and the flat spread").
+Routing takes the half below the node above tile 7 a pitch more across
+the column and the other half a pitch more along it, on other layers,
+and the two halves came out 8 ps apart at SS, which the routed balance
+takes out by sizing.
+
+The top's own registers take their clock from taps on the output of
+their tile's leaf, or of tile 0's leaf for the top strip, one tap for
+the registers near the column centre and one each for those more than
+50 um west or east of it, with delay buffers ahead of each tap that
+bring its registers to the tile pins plus the mean clock arrival at the
+tile's port registers below its pin, which the tile flow writes beside
+its views, and the buffer next to the tap sized to the nearest arrival.
+A register in the west side strip on a centre tap had come out 60 ps
+after its tap's other registers. ``cfg_clk`` stays in the top strip.
+The slews are repaired on an M4 wire estimate, since global routing
+takes the clock nets down to M4 too, where routed slews of long nets
+came out 1.6 times the estimate on M6, and the tree is balanced on the
+M6 estimate. After detailed routing, on extracted parasitics at SS,
+the two nodes below the root and each leaf take the size that narrows
+the tile pins' spread, and each tap and its delay buffer the size that
+brings its registers nearest the tile pins plus that insertion, before
+the search for single moves. The tile pitch is 47.52 um (a channel of
+9.72 um), so that every tile's side pins fall on the top's M4 tracks,
+and the die is 199.530 x 775.980 um.
 
 Hold is repaired at FF and, for the shift mode's ``scan_en``, at SS on
 global route parasitics. After detailed routing three rounds run on
@@ -612,6 +672,18 @@ SLVT, LVT and RVT shares                  4.2%, 12.2%, 83.5%
 leakage at TT, tiles aside                12.5 uW
 hold buffers (tree, global route, ECO)    364, 7, 142
 ========================================  ==============================
+
+The table gives the top of release 1.0. The present flow, with the tree
+of pairs two apart, the taps by side and the routed sizing, gave the
+top of run ``top-route-14`` on the tile of ``tile-w5-r7`` (sign-off run
+``top-full-10``, SIGNOFF PASS): setup +14.8 ps at SS, hold +2.2 ps at
+FF, a spread over the tile pins with the tiles' port register insertion
+and the top's registers of 12.4 ps at SS and 16.1 ps at FF, tile pins
+371.7 to 379.6 ps at SS, 9,478 own cells with SLVT 5.9% and RVT 82.8%,
+17.4 uW at TT, a cell area of 1,180.1 um2 and 353.9 mW. Flat timing of
+that pair (run ``flat-9``) is given in the run record "Port register
+clock and the flat spread": spread 27.5 ps at SS and 30.2 ps at FF, and
+the wrap hop 15.5 ps short of setup at SS.
 
 13. Timing exceptions
 =====================

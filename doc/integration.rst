@@ -430,6 +430,13 @@ sign-off configuration with its figure.
   one buffer level lower than the rest (run record "Tile clock tree
   and the flat spread").
   The chip's tree should be matched to the mean arrival of section 3.
+  The flow since release 1.0 balances the port registers' clock in the
+  tile and the top (run record "Port register clock and the flat
+  spread"): flat timing of its tile ``tile-w5-r7`` and top
+  ``top-route-14`` (run ``flat-9``) gives 27.5 ps at SS and 30.2 ps at
+  FF, but misses setup on the wrap hop from tile 0 to tile 15 by
+  15.5 ps at SS, so those levels are not released and the tables of
+  these notes stay those of release 1.0.
 * ``make signoff`` on a clean checkout (run ``clean-4``) ends in
   failure on the flat clock spread alone; both levels give SIGNOFF
   PASS in it and in their release runs.

@@ -58,6 +58,10 @@ top-route-9   routed       +22.5       0.0         +6.0 FF    0         0    .  
 top-route-10  routed       +23.4       0.0         +7.1 FF    0         0    .             Flat hold, budget reference
 tile-w5-r6    routed       +2.2        0.0         +6.0 FF    0         0    4,224         Tile clock tree, flat spread
 top-route-11  routed       +14.4       0.0         +2.0 FF    0         0    .             Tile clock tree, flat spread
+tile-w5-r7    routed       +2.9        0.0         +5.1 SS    0         0    4,205.5       Port register clock
+top-route-12  stopped      .           .           .          0         .    .             Port register clock
+top-route-13  stopped      .           .           .          .         .    .             Port register clock
+top-route-14  routed       +14.8       0.0         +2.2 FF    0         0    .             Port register clock
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -89,6 +93,16 @@ the worst of SS and FF. Hold is not given for the top, whose clock is ideal
 across the whole column at placement. The top's column hops are given
 in the record "Top placement". The top's area at placement is not
 given, because its core is mostly the tiles and channels.
+
+Run ``tile-w5-r7`` rebuilt the tile from its tree stage with the port
+register clock balance, on 6 threads; its area is the cell area of its
+sign-off run. Run ``top-route-12`` built the top's new tree on the
+placed top and tile views of release 1.0, on 6 threads, and was stopped
+in its repair rounds after detailed routing; run ``top-route-13`` held
+the tile of ``tile-w5-r7`` and was stopped at global route for the taps
+by side; run ``top-route-14`` holds that tile and every change, on 8
+threads, and was resumed from its routed balance round after the
+legalization fix (record "Port register clock and the flat spread").
 
 2. Bench and sign-off runs
 ==========================
@@ -162,4 +176,8 @@ tile-release-1  release, tile              SIGNOFF PASS, 28 passed, ``--release`
 top-release-1   release, top               SIGNOFF PASS, 30 passed, ``--release`` on the build of ``clean-4``
 tile-record-1   partial, tile, recorded    figures written from the build of ``clean-4``, unchanged
 top-record-2    partial, top, recorded     figures written from the build of ``clean-4``: power 351.12 to 351.27 mW
+tile-full-8     whole, tile, recorded      SIGNOFF PASS, 26 passed, lock not compared, figures written (``tile-w5-r7``)
+flat-9          flat timing, both modes    spread 27.5 ps SS, 30.2 ps FF (FAIL); wrap hop setup -15.5 ps SS (FAIL); hold +2.0 ps FF (``top-route-14``)
+top-full-10     whole, top, recorded       SIGNOFF PASS, 28 passed, lock not compared, figures written (``top-route-14``)
+targets-2       level targets              final databases: tile SLVT 7.6% RVT 73.4%, top SLVT 5.9% RVT 82.8% (``tile-w5-r7``, ``top-route-14``)
 ==============  =========================  ===========================================

@@ -3,32 +3,32 @@ fafnir_cpr,bench_cycles,3267
 fafnir_cpr,bench_lane_latency_spread,0
 fafnir_cpr,bench_latency_cycles,23
 fafnir_cpr,bench_symbols_per_cycle,64
-fafnir_cpr,cell_area_um2,1084.74
+fafnir_cpr,cell_area_um2,1180.08
 fafnir_cpr,core_area_um2,152729
 fafnir_cpr,die_area_um2,154831
 fafnir_cpr,excepted_endpoints,3658
 fafnir_cpr,exceptions,17
-fafnir_cpr,hold_slack_ns,0.007033
+fafnir_cpr,hold_slack_ns,0.002249
 fafnir_cpr,max_delays_ns,13.832
 fafnir_cpr,period_ns,0.888
-fafnir_cpr,power_mw,351.274
-fafnir_cpr,setup_slack_ns,0.023427
+fafnir_cpr,power_mw,353.947
+fafnir_cpr,setup_slack_ns,0.014832
 fafnir_cpr,synth_cells,4901
 fafnir_cpr,timed_endpoints,12296
-fafnir_cpr,wire_length_um,166943
+fafnir_cpr,wire_length_um,173316
 fafnir_tile,bench_cycles,3267
 fafnir_tile,bench_lane_latency_spread,0
 fafnir_tile,bench_latency_cycles,23
 fafnir_tile,bench_symbols_per_cycle,64
-fafnir_tile,cell_area_um2,4211.45
+fafnir_tile,cell_area_um2,4205.54
 fafnir_tile,core_area_um2,6811.19
 fafnir_tile,die_area_um2,7052.35
 fafnir_tile,excepted_endpoints,0
 fafnir_tile,exceptions,1
-fafnir_tile,hold_slack_ns,0.006169
+fafnir_tile,hold_slack_ns,0.005074
 fafnir_tile,period_ns,0.888
-fafnir_tile,power_mw,21.5473
-fafnir_tile,setup_slack_ns,0.000859
+fafnir_tile,power_mw,21.6229
+fafnir_tile,setup_slack_ns,0.002947
 fafnir_tile,synth_cells,30089
 fafnir_tile,timed_endpoints,15516
-fafnir_tile,wire_length_um,97031.8
+fafnir_tile,wire_length_um,96892.3

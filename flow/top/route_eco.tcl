@@ -216,13 +216,24 @@ proc size_routed_clock {tile_pins insertion taps slew_target} {
 proc top_legalize {places} {
     set changed [eco_changed $places]
     set locked {}
+    set firm {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {$inst in $changed} {
+            # A clock buffer that the balance resized is fixed in place
+            # (FIRM) and would keep its overlap: it moves like the rest.
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+                lappend firm $inst
+            }
+            continue
+        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $firm { $inst setPlacementStatus FIRM }
     check_placement -verbose
 }
 
