@@ -170,12 +170,19 @@ timing, from the capture register's clock path (176.8 ps below the pin,
 derated early, through the clock gate ``g_gate[6]`` and the port
 register buffer ``clkbuf_port_908``) less the data path inside the
 tile and the register's setup (90.8 ps, derated late), gives 86.0 ps:
-30.5 ps apart. The 5% derates account for about 13 ps of it; the rest
-was not traced. Run ``flat-8`` missed the same hop by 19.7 ps on the
-trial tile with a clock buffer every 20 um, so the views' setup arcs at
-the column inputs are optimistic by more than the derates whenever the
-capture registers' clock paths change; in release 1.0 the hop kept
-+6.1 ps flat.
+30.5 ps apart. The tile alone under the view's conditions (its
+constraints without the port driver, 23 ps at the clock pin, its SPEF)
+gives the same path 54.4 ps of data inside the tile and the capture
+clock 178.3 ps below the pin with the derates, 51.8 and 187.7 ps
+without them, which makes the view's 116.5 ps (187.7 - 51.8 - 19.3).
+Flat timing takes 71.5 ps for the same data path, because the top's
+repeater gives the pin 36.6 ps of slew, where the view's session gives
+the data pins none, and derates the capture clock early and the data
+late: 17 ps of the difference come from the data pins' slew and about
+13 ps from the derates, which the views lack. Run ``flat-8`` missed the
+same hop by 19.7 ps on the trial tile with a clock buffer every 20 um;
+in release 1.0 the hop kept +6.1 ps flat, with more slack in the top's
+own session.
 
 5. Sign-off of the new levels
 =============================
@@ -199,8 +206,9 @@ top 5.9% and 82.8%, top leakage 17.4 uW at TT; the whole block draws
   trees, so a balance made at SS alone leaves 22.3 ps at FF; a second
   pass read at FF, or delay buffers of another flavor whose SS to FF
   ratio matches the free tree's, would take it down.
-* Wrap hop: find why the view's setup arc at ``south_in_re[12]`` is
-  30.5 ps larger than flat timing gives, and until then hold the tile
-  pins to a setup allowance in the top's setup repairs, as the hold
-  repairs hold them to 16 ps more hold uncertainty.
+* Wrap hop: write the tile's views with the data pins' slew that the
+  top's drivers give them, as the clock pin already takes its slew, and
+  hold the tile clock pins to a setup allowance for the derates in the
+  top's setup repairs, as the hold repairs hold them to 16 ps more hold
+  uncertainty.
 * A new clean ``make signoff`` and release runs once flat timing passes.
