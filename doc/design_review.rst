@@ -77,9 +77,9 @@ testbench (Fafnir-CPR verification, section 2).
        buffer level lower (run record "Tile clock tree and the flat
        spread"). The flow since release 1.0 balances the port
        registers' clock and pairs tiles two apart in the top's tree:
-       27.5 ps at SS and 30.2 ps at FF in flat timing (run ``flat-9``),
-       with the wrap hop 15.5 ps short of setup at SS there (run record
-       "Port register clock and the flat spread").
+       25.3 ps at SS and 28.5 ps at FF in flat timing (run
+       ``flat-10``), with the wrap hop 9.6 ps short of setup at SS there
+       (run record "Port register clock and the flat spread").
    * - R5
      - medium
      - A core reset during a snapshot read cleared the core's snapshot

@@ -571,7 +571,11 @@ extraction in memory never reaches the timer, and the views of run
 where flat timing reached the port registers 144 to 159 ps after the
 pin). The clock pin takes the mean slew that the top's leaf buffers
 give it (23, 19 and 17 ps at SS, TT and FF), since the views' setup,
-hold and clock tree figures are scalars taken at that slew. The views
+hold and clock tree figures are scalars taken at that slew, and the
+data pins the mean slew that the top's drivers give the tiles' inputs
+(28, 19 and 14 ps), since with none the setup time of a column input
+came out 17 ps larger than flat timing gives (run record "Port
+register clock and the flat spread"). The views
 hold no on-chip variation: ``write_timing_model`` gave the same
 constraints with the 5% derates as without them. The top allows for
 that in its hold repairs (section 12).
@@ -683,7 +687,14 @@ and the top's registers of 12.4 ps at SS and 16.1 ps at FF, tile pins
 17.4 uW at TT, a cell area of 1,180.1 um2 and 353.9 mW. Flat timing of
 that pair (run ``flat-9``) is given in the run record "Port register
 clock and the flat spread": spread 27.5 ps at SS and 30.2 ps at FF, and
-the wrap hop 15.5 ps short of setup at SS.
+the wrap hop 15.5 ps short of setup at SS. With the tile's views written
+at the data pins' slew (28, 19 and 14 ps at SS, TT and FF, the mean that
+the top's drivers give the tiles' inputs) and the top's setup repairs
+holding the tile clock pins to 16 ps of setup allowance for the derates
+that the views lack, run ``top-route-15`` gave setup +12.7 ps at SS and
+hold +5.5 ps at FF, and flat timing (run ``flat-10``) a spread of
+25.3 ps at SS and 28.5 ps at FF, hold +5.4 ps at FF, and the wrap hop
+9.6 ps short of setup at SS.
 
 13. Timing exceptions
 =====================

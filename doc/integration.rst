@@ -433,9 +433,9 @@ sign-off configuration with its figure.
   The flow since release 1.0 balances the port registers' clock in the
   tile and the top (run record "Port register clock and the flat
   spread"): flat timing of its tile ``tile-w5-r7`` and top
-  ``top-route-14`` (run ``flat-9``) gives 27.5 ps at SS and 30.2 ps at
+  ``top-route-15`` (run ``flat-10``) gives 25.3 ps at SS and 28.5 ps at
   FF, but misses setup on the wrap hop from tile 0 to tile 15 by
-  15.5 ps at SS, so those levels are not released and the tables of
+  9.6 ps at SS, so those levels are not released and the tables of
   these notes stay those of release 1.0.
 * ``make signoff`` on a clean checkout (run ``clean-4``) ends in
   failure on the flat clock spread alone; both levels give SIGNOFF

@@ -198,17 +198,55 @@ read the Vt mix on the final databases: tile SLVT 7.6% and RVT 73.4%,
 top 5.9% and 82.8%, top leakage 17.4 uW at TT; the whole block draws
 887.3 uW at TT (16 x 54.4 + 17.4), against 844.5 uW in release 1.0.
 
-6. What remains
+6. Views with the data pins' slew and a setup allowance
+=======================================================
+
+The tile's views of ``tile-w5-r7`` were written again with the mean
+slew that the top's drivers give the tiles' input pins (27.5, 18.7 and
+14.3 ps at SS, TT and FF on ``top-route-14``; 28, 19 and 14 ps set), and
+every setup repair of the top now holds the tile clock pins to 16 ps
+more setup uncertainty than the clock's 25 ps (13 ps for the derates
+inside the two tiles of a hop, 4 ps for the data pins' slew above the
+mean). The view's setup time at tile 15's ``south_in_re[12]`` fell from
+116.5 to 106.7 ps at SS, and its hold time from 180.4 to 170.6 ps. Run
+``top-route-15`` built the top on those views from its floorplan
+(10 threads), and run ``flat-10`` timed it:
+
+=========================================  ==================  ==================
+Figure                                     top-route-14        top-route-15
+=========================================  ==================  ==================
+top, setup at SS, TT (routed, views)       +14.8, +145.3 ps    +12.7, +138.4 ps
+top, hold at FF (routed, views)            +2.2 ps             +5.5 ps
+top, spread at SS, FF (routed, views)      12.4, 16.1 ps       11.6, 16.5 ps
+top's leakage at TT, recovered             17.4 uW             17.2 uW
+flat clock spread at SS                    27.5 ps             25.3 ps
+flat clock spread at FF                    30.2 ps (FAIL)      28.5 ps
+flat setup at SS, func (wrap hop)          -15.5 ps (FAIL)     -9.6 ps (FAIL)
+flat hold at SS, FF                        +8.5, +2.0 ps       +8.7, +5.4 ps
+misses, func SS, func FF, shift SS, FF     3, 1, 0, 1          3, 0, 0, 0
+=========================================  ==================  ==================
+
+The spread is met at SS and FF and hold at both, in both modes. The
+wrap hop still misses setup by 9.6 ps at SS in the functional mode,
+where the top's own session on the views gives +12.7 ps: the allowance
+of 16 ps left the top's repair, which sizes only after routing, 3.3 ps
+short of it, and flat timing reads the hop a further 6.3 ps worse than
+the views with the allowance. The figures of this run were not recorded
+in ``runs/signoff.csv``, and no sign-off run was made on it.
+
+7. What remains
 ===============
 
-* FF spread: balance the tile's port registers at FF too. The free
-  registers' tree speeds up less from SS to FF than the clock gates'
-  trees, so a balance made at SS alone leaves 22.3 ps at FF; a second
-  pass read at FF, or delay buffers of another flavor whose SS to FF
-  ratio matches the free tree's, would take it down.
-* Wrap hop: write the tile's views with the data pins' slew that the
-  top's drivers give them, as the clock pin already takes its slew, and
-  hold the tile clock pins to a setup allowance for the derates in the
-  top's setup repairs, as the hold repairs hold them to 16 ps more hold
-  uncertainty.
+* FF spread: met in ``flat-10`` with 1.5 ps to spare. The tile's port
+  registers are balanced at SS alone and span 22.3 ps at FF, since the
+  free registers' tree speeds up less from SS to FF than the clock
+  gates' trees; a pass read at FF, or delay buffers whose SS to FF ratio
+  matches the free tree's, would widen the margin.
+* Wrap hop: 9.6 ps short at SS in flat timing. The column's repeaters
+  on that hop need repair with the allowance before detailed routing,
+  where the top may still buffer, or the allowance met at the tree
+  stage with margin; the views' remaining 6 ps against flat timing on
+  that path are not traced.
+* Record the present levels in ``runs/signoff.csv`` (``top-route-15``
+  is not recorded) before a clean run.
 * A new clean ``make signoff`` and release runs once flat timing passes.

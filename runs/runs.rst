@@ -62,6 +62,7 @@ tile-w5-r7    routed       +2.9        0.0         +5.1 SS    0         0    4,2
 top-route-12  stopped      .           .           .          0         .    .             Port register clock
 top-route-13  stopped      .           .           .          .         .    .             Port register clock
 top-route-14  routed       +14.8       0.0         +2.2 FF    0         0    .             Port register clock
+top-route-15  routed       +12.7       0.0         +5.5 FF    0         0    .             Port register clock
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -103,6 +104,9 @@ the tile of ``tile-w5-r7`` and was stopped at global route for the taps
 by side; run ``top-route-14`` holds that tile and every change, on 8
 threads, and was resumed from its routed balance round after the
 legalization fix (record "Port register clock and the flat spread").
+Run ``top-route-15`` holds the views of ``tile-w5-r7`` written again
+with the data pins' slew, and the setup allowance at the tile clock
+pins in its setup repairs, on 10 threads.
 
 2. Bench and sign-off runs
 ==========================
@@ -179,5 +183,6 @@ top-record-2    partial, top, recorded     figures written from the build of ``c
 tile-full-8     whole, tile, recorded      SIGNOFF PASS, 26 passed, lock not compared, figures written (``tile-w5-r7``)
 flat-9          flat timing, both modes    spread 27.5 ps SS, 30.2 ps FF (FAIL); wrap hop setup -15.5 ps SS (FAIL); hold +2.0 ps FF (``top-route-14``)
 top-full-10     whole, top, recorded       SIGNOFF PASS, 28 passed, lock not compared, figures written (``top-route-14``)
+flat-10         flat timing, both modes    spread 25.3 ps SS, 28.5 ps FF; wrap hop setup -9.6 ps SS (FAIL); hold +5.4 ps FF (``top-route-15``)
 targets-2       level targets              final databases: tile SLVT 7.6% RVT 73.4%, top SLVT 5.9% RVT 82.8% (``tile-w5-r7``, ``top-route-14``)
 ==============  =========================  ===========================================

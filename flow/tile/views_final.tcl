@@ -22,6 +22,7 @@ read_checked_sdc $::env(CLOCK_SDC)
 
 source flow/tile/view_conditions.tcl
 set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk]
+set_input_transition [dict get $data_pin_slew $corner] [all_inputs -no_clocks]
 
 # The extraction in memory does not reach the timer, so the written
 # SPEF is read back, and after the constraints, since a load set later

@@ -325,6 +325,7 @@ if {$step eq "repair"} {
     report_corner_timing $build/reports/cts_before_repair.txt
 
     repair_design
+    allow_tile_setup_variation
     repair_timing -setup -setup_margin 5 -repair_tns 100
     detailed_placement
     check_placement -verbose

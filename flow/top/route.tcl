@@ -40,6 +40,7 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_corner_timing $build/reports/route_global_timing_before.txt
     repair_design
+    allow_tile_setup_variation
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
     global_route -start_incremental
     detailed_placement

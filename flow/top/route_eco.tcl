@@ -257,6 +257,7 @@ if {$step eq "eco"} {
         balance_routed_clock
         report_clock_balance $build/reports/${source}_clock_tree_after_balance_$corner.txt
         repair_design
+        allow_tile_setup_variation
         repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
     } elseif {$round eq "hold"} {
         unset_case_analysis [get_ports scan_en]
@@ -265,6 +266,7 @@ if {$step eq "eco"} {
         set_case_analysis 0 [get_ports scan_en]
     } else {
         repair_design
+        allow_tile_setup_variation
         repair_timing -setup -setup_margin 3 -skip_buffer_removal -skip_buffering -skip_gate_cloning
     }
     top_legalize $places

@@ -29,3 +29,14 @@ set tile_hold_allowance 16
 proc allow_tile_hold_variation {} {
     set_clock_uncertainty -hold [expr {8 + $::tile_hold_allowance}] [get_pins {g_tile*/clk}]
 }
+
+# For the same derates the tile views lack, every setup repair of the
+# top holds the tile clock pins to 16 ps more setup uncertainty than
+# the clock's 25 ps: flat timing read the wrap hop 13 ps worse for the
+# derates inside the two tiles and 4 ps for the data pins' slew above
+# the mean that the views take (run record "Port register clock and
+# the flat spread"). The sign-off constraints keep the clock's 25 ps.
+set tile_setup_allowance 16
+proc allow_tile_setup_variation {} {
+    set_clock_uncertainty -setup [expr {25 + $::tile_setup_allowance}] [get_pins {g_tile*/clk}]
+}
