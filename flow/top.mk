@@ -61,7 +61,7 @@ endef
 $(eval $(call top_stamp,synth,design.json $$(TOP_RTL) flow/top/synth.tcl flow/common/platform.tcl $(TOP_SDC),))
 $(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/synth.v $(TOP_TILE)))
 $(eval $(call top_stamp,pdn,flow/top/pdn.tcl flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON),$(TOP_BUILD)/floorplan.odb))
-$(eval $(call top_stamp,place,flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/picture.py flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/pdn.odb $(TOP_TILE)))
+$(eval $(call top_stamp,place,flow/top/place.tcl flow/top/wrap_repeaters.tcl flow/top/scan_stitch.tcl flow/top/picture.py flow/top/views.tcl flow/top/column.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_BUILD)/pdn.odb $(TOP_TILE)))
 
 # ------------------------------------------------------------------
 # Stages

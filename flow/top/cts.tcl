@@ -326,7 +326,8 @@ if {$step eq "repair"} {
 
     repair_design
     allow_tile_setup_variation
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    # No buffer removal: the wrap hop's repeaters stay (wrap_repeaters.tcl).
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
     detailed_placement
     check_placement -verbose
     global_connect

@@ -2,6 +2,7 @@
 # place.tcl   Port buffers, placement and placed timing
 # ------------------------------------------------------------------
 source flow/top/views.tcl
+source flow/top/wrap_repeaters.tcl
 
 read_db $build/pdn.odb
 source flow/common/design_setup.tcl
@@ -169,6 +170,10 @@ if {[llength $loose]} {
 # ------------------------------------------------------------------
 # Repair and legalize
 # ------------------------------------------------------------------
+# The wrap hop gets evenly spaced repeaters before repair, which
+# otherwise buffers it for its ideal-clock slack (wrap_repeaters.tcl).
+wrap_repeaters BUFx12f_ASAP7_75t_L 2 0
+
 estimate_parasitics -placement
 
 # scan_en is a constant of the functional mode, which repair skips. It
