@@ -63,6 +63,7 @@ top-route-12  stopped      .           .           .          0         .    .  
 top-route-13  stopped      .           .           .          .         .    .             Port register clock
 top-route-14  routed       +14.8       0.0         +2.2 FF    0         0    .             Port register clock
 top-route-15  routed       +12.7       0.0         +5.5 FF    0         0    .             Port register clock
+top-route-16  routed       +15.2       0.0         +0.7 FF    0         0    1,168.8       Wrap hop repeaters
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -106,7 +107,10 @@ threads, and was resumed from its routed balance round after the
 legalization fix (record "Port register clock and the flat spread").
 Run ``top-route-15`` holds the views of ``tile-w5-r7`` written again
 with the data pins' slew, and the setup allowance at the tile clock
-pins in its setup repairs, on 10 threads.
+pins in its setup repairs, on 10 threads. Run ``top-route-16`` rebuilt
+that top from its placement with the wrap hop's repeaters, on 10
+threads; its area is the cell area of its sign-off run (record "Wrap
+hop repeaters").
 
 2. Bench and sign-off runs
 ==========================
@@ -185,4 +189,9 @@ flat-9          flat timing, both modes    spread 27.5 ps SS, 30.2 ps FF (FAIL);
 top-full-10     whole, top, recorded       SIGNOFF PASS, 28 passed, lock not compared, figures written (``top-route-14``)
 flat-10         flat timing, both modes    spread 25.3 ps SS, 28.5 ps FF; wrap hop setup -9.6 ps SS (FAIL); hold +5.4 ps FF (``top-route-15``)
 targets-2       level targets              final databases: tile SLVT 7.6% RVT 73.4%, top SLVT 5.9% RVT 82.8% (``tile-w5-r7``, ``top-route-14``)
+wrap-probe-1    probe, top                 wrap repeaters on the final top of ``top-route-15``, M7 estimate at SS: worst hop slack +73.7 to +267.7 ps (BUFx12f, first and every second channel)
+flat-11         flat timing, both modes    stale parasitics of ``top-route-15`` read with the netlist of ``top-route-16``: spread 33.3 ps, setup -36.4 ps SS; discarded
+top-full-11     whole, top, recorded       SIGNOFF PASS, 28 passed, lock not compared, figures written (``top-route-16``)
+flat-12         flat timing, both modes    0 misses: setup +2.3 ps SS, wrap hop +62.7 ps SS, hold +0.2 ps FF, spread 25.3 ps SS, 28.5 ps FF (``top-route-16``)
+flat-check-1    flat timing, func SS       annotation check: FAIL on the stale pair of ``flat-11`` (648 loaded drivers unannotated, 1,422 in part), pass on ``top-route-16``
 ==============  =========================  ===========================================

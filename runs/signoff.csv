@@ -3,19 +3,19 @@ fafnir_cpr,bench_cycles,3267
 fafnir_cpr,bench_lane_latency_spread,0
 fafnir_cpr,bench_latency_cycles,23
 fafnir_cpr,bench_symbols_per_cycle,64
-fafnir_cpr,cell_area_um2,1180.08
+fafnir_cpr,cell_area_um2,1168.83
 fafnir_cpr,core_area_um2,152729
 fafnir_cpr,die_area_um2,154831
 fafnir_cpr,excepted_endpoints,3658
 fafnir_cpr,exceptions,17
-fafnir_cpr,hold_slack_ns,0.002249
+fafnir_cpr,hold_slack_ns,0.000728
 fafnir_cpr,max_delays_ns,13.832
 fafnir_cpr,period_ns,0.888
 fafnir_cpr,power_mw,353.947
-fafnir_cpr,setup_slack_ns,0.014832
+fafnir_cpr,setup_slack_ns,0.013168
 fafnir_cpr,synth_cells,4901
 fafnir_cpr,timed_endpoints,12296
-fafnir_cpr,wire_length_um,173316
+fafnir_cpr,wire_length_um,167703
 fafnir_tile,bench_cycles,3267
 fafnir_tile,bench_lane_latency_spread,0
 fafnir_tile,bench_latency_cycles,23

@@ -40,6 +40,57 @@ for {set tile 0} {$tile < 16} {incr tile} {
     read_spef -path "g_tile\[$tile\].u_tile" $::env(TILE_SPEF)
 }
 
+# Every driver of a net takes its parasitics from the two files. A file
+# that is stale against its netlist or cut short leaves drivers without
+# them, and their nets would be timed with no wire at all.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FAIL  parasitic annotation report not read"
+    exit 1
+}
+# Pins are looked up as printed and then with the brackets of escaped
+# instance names escaped; a name found neither way fails.
+proc find_driver {name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set pin [get_pins -quiet $candidate]
+        if {$pin ne ""} { return [list pin $pin] }
+        set port [get_ports -quiet $candidate]
+        if {$port ne ""} { return [list port $port] }
+    }
+    return {}
+}
+set bare {}
+set section none
+foreach line [split $annotation \n] {
+    if {[string match {Found * partially unannotated drivers*} $line]} { set section partial; continue }
+    if {[string match {Found * unannotated drivers*} $line]} { set section whole; continue }
+    set name [string trim $line]
+    if {$name eq "" || $section ne "whole"} continue
+    lassign [find_driver $name] kind object
+    if {$kind eq ""} {
+        lappend bare "$name (not found)"
+        continue
+    }
+    if {$kind eq "pin"} {
+        set net [get_nets -quiet -of_objects $object]
+    } else {
+        set net [get_nets -quiet [get_full_name $object]]
+    }
+    # A driver whose net has no load, as the tile's dummy clock loads
+    # (clkload*) and the unused inputs cfg_wdata[31:2], has no wire.
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    lappend bare $name
+}
+puts [format "parasitics: %d unannotated drivers, %d of them with a load; %d partially annotated" \
+    $unannotated [llength $bare] $partial]
+if {[llength $bare] || $partial} {
+    puts "FAIL  parasitics missing on [llength $bare] loaded nets and $partial partly, for example [lrange $bare 0 4]"
+    exit 1
+}
+
 # The port budgets count from the register nearest the mean clock
 # arrival over the top's own registers, the reference that the top's
 # sign-off takes with the tiles as macros. The constraints call this
