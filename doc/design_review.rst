@@ -79,7 +79,12 @@ testbench (Fafnir-CPR verification, section 2).
        registers' clock and pairs tiles two apart in the top's tree:
        25.3 ps at SS and 28.5 ps at FF in flat timing (run
        ``flat-10``), with the wrap hop 9.6 ps short of setup at SS there
-       (run record "Port register clock and the flat spread").
+       (run record "Port register clock and the flat spread"); with
+       evenly spaced repeaters on the wrap hop, flat timing of the same
+       tile and the top of run ``top-route-16`` (run ``flat-12``) meets
+       setup (+2.3 ps at SS, wrap hop +62.7 ps) and hold (+0.2 ps at
+       FF) in both modes with the same spread (run record "Wrap hop
+       repeaters").
    * - R5
      - medium
      - A core reset during a snapshot read cleared the core's snapshot

@@ -398,6 +398,16 @@ model gives its input pins none, and ``scan_en`` is freed of its case
 analysis for the repair alone, because repair skips a constant net.
 Signal wires are estimated with M6, on which the column buses run.
 
+Before the repair, each of the 37 nets of the wrap hop, from tile 0's
+``north_out`` pins to tile 15's ``south_in`` pins, gets a BUFx12f
+repeater in the first channel south of tile 0 and in every second
+channel after it, eight repeaters on about 715 um of M7, in line with
+the sink pin (``flow/top/wrap_repeaters.tcl``). The repair had
+buffered the hop only for its slack with ideal clocks and left spans of
+195 and 232 um, which cost the hop its setup in flat timing; the tree
+stage's setup repair keeps these buffers (run record "Wrap hop
+repeaters").
+
 The results of run ``top-p9`` at SS with ideal clocks are given in the
 table below (run record "Top placement").
 
@@ -695,6 +705,12 @@ that the views lack, run ``top-route-15`` gave setup +12.7 ps at SS and
 hold +5.5 ps at FF, and flat timing (run ``flat-10``) a spread of
 25.3 ps at SS and 28.5 ps at FF, hold +5.4 ps at FF, and the wrap hop
 9.6 ps short of setup at SS.
+With the wrap hop's repeaters, run ``top-route-16`` on the same tile
+(sign-off run ``top-full-11``, SIGNOFF PASS) gave setup +15.2 ps at SS
+and hold +0.7 ps at FF, and flat timing (run ``flat-12``) meets setup
+and hold at SS and FF in both modes: setup +2.3 ps at SS (the wrap hop
++62.7 ps), hold +0.2 ps at FF, and a spread of 25.3 ps at SS and
+28.5 ps at FF (run record "Wrap hop repeaters").
 
 13. Timing exceptions
 =====================

@@ -432,11 +432,12 @@ sign-off configuration with its figure.
   The chip's tree should be matched to the mean arrival of section 3.
   The flow since release 1.0 balances the port registers' clock in the
   tile and the top (run record "Port register clock and the flat
-  spread"): flat timing of its tile ``tile-w5-r7`` and top
-  ``top-route-15`` (run ``flat-10``) gives 25.3 ps at SS and 28.5 ps at
-  FF, but misses setup on the wrap hop from tile 0 to tile 15 by
-  9.6 ps at SS, so those levels are not released and the tables of
-  these notes stay those of release 1.0.
+  spread"), and with repeaters on the wrap hop (run record "Wrap hop
+  repeaters") flat timing of its tile ``tile-w5-r7`` and top
+  ``top-route-16`` (run ``flat-12``) meets setup and hold at SS and FF
+  in both modes with 25.3 ps of spread at SS and 28.5 ps at FF. Those
+  levels come from development builds and are not released, so the
+  tables of these notes stay those of release 1.0.
 * ``make signoff`` on a clean checkout (run ``clean-4``) ends in
   failure on the flat clock spread alone; both levels give SIGNOFF
   PASS in it and in their release runs.
