@@ -9,7 +9,7 @@ OUT     := build/signoff
 
 export THREADS
 
-.PHONY: all model cases check-cases bench bench-tile mutants early level-targets flat-timing ci signoff clean
+.PHONY: all model cases check-cases bench bench-tile mutants early level-targets flat-timing view-against-flat ci signoff clean
 
 all: tile-place top-place
 
@@ -93,6 +93,25 @@ flat-timing:
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h -E '^(pass|FAIL|flat timing)' build/checks/flat_timing/*.log; \
+	exit $$status
+
+# Tile clock arrival at the port registers, flat against the views (a
+# report, read after flat-timing; not part of make signoff)
+view-against-flat:
+	@mkdir -p build/checks/view_against_flat
+	@status=0; pids=""; \
+	for corner in SS FF; do \
+	    ( CORNER=$$corner THREADS=2 TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	      TOP_SPEF=build/fafnir_cpr/recovered_$$corner.spef TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	      TILE_SPEF=build/fafnir_tile/views/fafnir_tile_final_$$corner.spef \
+	      VIEW_CLOCK=build/fafnir_tile/reports/views_clock_$$corner.txt \
+	      REPORT=build/checks/view_against_flat/$$corner.txt \
+	      timeout 3600 sta -exit scripts/view_against_flat.tcl > build/checks/view_against_flat/$$corner.log 2>&1 ) & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E '^(FAIL|view against)' build/checks/view_against_flat/*.log; \
+	cat build/checks/view_against_flat/*.txt; \
 	exit $$status
 
 # ------------------------------------------------------------------

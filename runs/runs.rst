@@ -193,5 +193,6 @@ wrap-probe-1    probe, top                 wrap repeaters on the final top of ``
 flat-11         flat timing, both modes    stale parasitics of ``top-route-15`` read with the netlist of ``top-route-16``: spread 33.3 ps, setup -36.4 ps SS; discarded
 top-full-11     whole, top, recorded       SIGNOFF PASS, 28 passed, lock not compared, figures written (``top-route-16``)
 flat-12         flat timing, both modes    0 misses: setup +2.3 ps SS, wrap hop +62.7 ps SS, hold +0.2 ps FF, spread 25.3 ps SS, 28.5 ps FF (``top-route-16``)
+view-flat-1     view against flat report   ``top-route-16``: port registers' mean arrival +1.9 to +5.2 ps SS, +2.3 to +3.8 ps FF against the views; stops on a views report without its arrival line
 flat-check-1    flat timing, func SS       annotation check: FAIL on the stale pair of ``flat-11`` (648 loaded drivers unannotated, 1,422 in part), pass on ``top-route-16``
 ==============  =========================  ===========================================

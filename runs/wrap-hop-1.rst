@@ -142,10 +142,48 @@ unannotated and 1,422 in part. On the matching pair it passed: 4,334
 drivers unannotated, none with a load (the tiles' dummy clock loads
 and the unused inputs ``cfg_wdata[31:2]``), none in part.
 
-6. What remains
+6. Tile clock arrival, flat against the views
+=============================================
+
+``make view-against-flat`` (``scripts/view_against_flat.tcl``, a report
+with no limit) reads, in the flat design of ``flat-12``, the clock
+arrival at each tile's port registers below the arrival at the top's
+leaf that drives the tile's clock pin, and sets it beside the figures
+that the tile's views were written with (run ``view-flat-1``). The
+views were written at a clock pin slew of 23 ps at SS and 17 ps at FF;
+flat timing gives the tiles 22.9 to 54.9 ps. The figures are given in
+the table below (the views count 352 port registers, the flat report
+the 316 at the ends of tile 0's pins).
+
+=====================================  ====================  ====================
+Figure                                 SS                    FF
+=====================================  ====================  ====================
+view, least to most                    180.6 to 199.7 ps     114.4 to 136.7 ps
+view, mean                             190.3 ps              125.3 ps
+flat, least over the tiles             182.9 to 186.2 ps     116.6 to 118.1 ps
+flat, most over the tiles              202.0 to 205.2 ps     138.7 to 140.2 ps
+flat, mean over the tiles              192.2 to 195.5 ps     127.6 to 129.1 ps
+flat mean less the view's mean         +1.9 to +5.2 ps       +2.3 to +3.8 ps
+=====================================  ====================  ====================
+
+Flat timing and the views agree within 5 ps at FF and at SS but for
+tile 0, whose port registers come 5.2 ps later than the view on the
+mean (5.6 ps at the least, 5.5 ps at the most) behind a clock pin slew
+of 54.9 ps: its leaf is a BUFx3 that drives two more loads than
+tile 0's clock pin. Tiles 4 and 15, with the other two BUFx3 leaves,
+follow at 4.4 and 3.5 ps. The top's tree counts the view's mean for
+every tile; the spread over every port register and the top's
+registers is met all the same (25.3 and 28.5 ps).
+
+The report stopped with a failure when the tile's views report lacked
+its port register line (run ``view-flat-1``, bad input).
+
+7. What remains
 ===============
 
 * The margins in flat timing are small: setup +2.3 ps at SS, hold
   +0.2 ps at FF, clock spread 1.5 ps under the limit at FF.
 * The wrap repeaters are placed in line with each sink pin; the column
   nets up and down keep the repair's buffers.
+* Tile 0's port registers read 5.2 ps later flat than its view at SS,
+  over the 5 ps sought, from the slew at its clock pin.
