@@ -61,30 +61,22 @@ testbench (Fafnir-CPR verification, section 2).
        every tile clock pin, the top's register groups balanced to the
        tiles' insertion delay, and a spread of at most 30 ps at SS and
        FF.
-     - Routed top of run ``top-route-10`` (rebuilt byte for byte by
-       the release run ``clean-4``): spread 25.1 ps at SS and 25.0 ps
-       at FF over the tile pins (with the tiles' insertion from their
-       views) and the top's registers, after the routed balance round
-       (run record "Top closure on the recovered tile"). Flat timing
-       across the hierarchy (run ``flat-7``): setup and hold met at SS
-       and FF in both modes, the column, wrap and straddle hops
-       included (wrap hop +6.1 ps at SS, hold +5.3 ps at FF), and the
-       tiles' views agree with flat timing on the clock arrival at
-       their port registers within 3.2 ps (run record "Flat hold on the
-       top's budget reference"). Open: the spread over every tile's
-       port registers and the top's registers is 60.1 to 71.0 ps, most
-       of it the tile's own, where six of sixteen clock leaves sit one
-       buffer level lower (run record "Tile clock tree and the flat
-       spread"). The flow since release 1.0 balances the port
-       registers' clock and pairs tiles two apart in the top's tree:
-       25.3 ps at SS and 28.5 ps at FF in flat timing (run
-       ``flat-10``), with the wrap hop 9.6 ps short of setup at SS there
-       (run record "Port register clock and the flat spread"); with
-       evenly spaced repeaters on the wrap hop, flat timing of the same
-       tile and the top of run ``top-route-16`` (run ``flat-12``) meets
-       setup (+2.3 ps at SS, wrap hop +62.7 ps) and hold (+0.2 ps at
-       FF) in both modes with the same spread (run record "Wrap hop
-       repeaters").
+     - Release 1.1 (run ``clean-5``, the top of run ``top-route-16``
+       on the tile of run ``tile-w5-r7``, each rebuilt byte for byte):
+       spread 11.4 ps at SS and 16.4 ps at FF over the tile pins, with
+       the tiles' mean port register arrival from their views, and the
+       top's registers. Flat timing across the hierarchy (run
+       ``flat-13``): the spread over every tile's port registers and
+       the top's registers is 25.3 ps at SS and 28.5 ps at FF, and
+       setup and hold are met at SS and FF in both modes, the column,
+       wrap and straddle hops included (wrap hop +62.7 ps and the tile
+       15 to top hop +57.6 ps at SS, hold +0.2 ps at FF). The views
+       agree with flat timing on the mean clock arrival at the port
+       registers within 1.9 to 5.2 ps at SS, tile 0 at 5.2 ps, and 2.3
+       to 3.8 ps at FF (run ``view-flat-1``). Run records "Port
+       register clock and the flat spread" and "Wrap hop repeaters";
+       release 1.0 had met flat timing with 71.0 and 60.1 ps of spread
+       (run record "Tile clock tree and the flat spread").
    * - R5
      - medium
      - A core reset during a snapshot read cleared the core's snapshot

@@ -555,7 +555,8 @@ power at the workload                     21.5 mW
 leakage at TT (power run)                 45.6 uW
 ========================================  ==============================
 
-The table gives the tile of release 1.0. The present flow, with the
+The table gives the tile of release 1.0. Release 1.1 holds the tile
+of run ``tile-w5-r7``, given below. The present flow, with the
 port register clock balance above, gave the tile of run ``tile-w5-r7``
 (sign-off run ``tile-full-8``, SIGNOFF PASS): setup +2.9, +36.8 and
 +53.7 ps at SS, TT and FF, hold +5.1, +7.6 and +8.3 ps, SLVT 7.6% and
@@ -687,7 +688,8 @@ leakage at TT, tiles aside                12.5 uW
 hold buffers (tree, global route, ECO)    364, 7, 142
 ========================================  ==============================
 
-The table gives the top of release 1.0. The present flow, with the tree
+The table gives the top of release 1.0. Release 1.1 holds the top of
+run ``top-route-16``, given below. The present flow, with the tree
 of pairs two apart, the taps by side and the routed sizing, gave the
 top of run ``top-route-14`` on the tile of ``tile-w5-r7`` (sign-off run
 ``top-full-10``, SIGNOFF PASS): setup +14.8 ps at SS, hold +2.2 ps at

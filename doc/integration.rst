@@ -16,11 +16,13 @@ quadrant track, the cycle-slip counters and the register port. What is
 seen at the ports is specified in the interface datasheet (Fafnir-CPR
 interface).
 
-The views described here are those of release 1.0: run ``clean-4``,
-which built the top of run ``top-route-10`` with the tile of run
-``tile-w5-r5`` from a clean checkout. Its sign-off runs ``top-full-9``
-and ``tile-full-7`` and the release runs ``top-release-1`` and
-``tile-release-1`` give SIGNOFF PASS for the block and the tile.
+The views described here are those of release 1.1: run ``clean-5``,
+which built the top of run ``top-route-16`` with the tile of run
+``tile-w5-r7`` from a clean checkout. Its sign-off runs ``top-full-12``
+and ``tile-full-9`` and the release runs ``top-release-2`` and
+``tile-release-2`` give SIGNOFF PASS for the block and the tile, and
+flat timing of the block with sixteen copies of the tile meets setup
+and hold at SS and FF in both modes (run ``flat-13``).
 
 The outline and the layout are given in the table below, in block
 coordinates with the origin at the south-west corner (run
@@ -152,15 +154,15 @@ and the spread of the registers about it is absorbed inside the block.
 Flat timing of the block with the tiles' netlists takes the same
 reference, the register nearest the mean over the top's own registers;
 the mean over every register of the block, the tiles' included, stands
-22.5 ps earlier at SS and 12.7 ps earlier at FF (run ``flat-5``).
-The means of run ``top-route-10`` are given in the table below, counted from
+6.4 ps earlier at SS and 1.5 ps earlier at FF (run ``flat-13``).
+The means of run ``top-route-16`` are given in the table below, counted from
 the clock pin.
 
 ===========================================  ======================  ======================
 Figure                                       SS                      FF
 ===========================================  ======================  ======================
-mean ``clk`` arrival at the registers        638.3 ps                423.7 ps
-mean ``cfg_clk`` arrival at the registers    89.2 ps                 53.8 ps
+mean ``clk`` arrival at the registers        568.5 ps                374.3 ps
+mean ``cfg_clk`` arrival at the registers    89.9 ps                 54.2 ps
 ===========================================  ======================  ======================
 
 The chip's clock tree must therefore reach the equalizer's launching
@@ -200,28 +202,36 @@ checks these paths directly, because the models' arcs count from the
 
 ``clk`` (888 ps) and ``cfg_clk`` (5 ns) are asynchronous to each other.
 Both run at 10 ns in the shift mode. ``clk`` enters at the middle of the
-north edge. Its tree runs down the centre of the column to the channel
-between tiles 7 and 8 and branches in the channels, with the same
-buffers on the way to the clock pin of every tile. The top's own register groups are balanced
-to the tile pins plus the tiles' insertion from their timing view.
-``cfg_clk`` reaches only the top strip. The figures of run ``top-route-10``
-at SS and FF on extracted parasitics are given in the table below.
+north edge. Its tree runs down the centre of the column and pairs
+tiles two apart, so that every node stands one equal length of wire
+from both of its children, with a leaf at each tile's clock pin. The
+top's own registers are balanced, by taps near the column centre and on
+each side, to the tile pins plus the mean clock arrival at the tiles'
+port registers that the tile's views give. ``cfg_clk`` reaches only the
+top strip. The figures of run ``top-route-16`` at SS and FF on
+extracted parasitics are given in the table below, and the spread
+measured flat, over every tile's port registers and the top's
+registers, in the last row but one (run ``flat-13``).
 
 =================================================  ============================  ============================  =========
 Figure                                             SS                            FF                            Limit
 =================================================  ============================  ============================  =========
-``clk`` insertion to the tile clock pins           425.0 to 442.7 ps             287.7 to 302.3 ps             .
-tile insertion, from its timing view               202.6 ps                      136.0 ps                      .
-``clk`` insertion to the registers, least to most  620.2 to 645.3 ps             413.2 to 438.3 ps             .
-``clk`` spread, tile and top registers             25.1 ps                       25.0 ps                       30 ps
-``cfg_clk`` insertion, least to most               85.9 to 90.9 ps               51.5 to 55.2 ps               .
-``cfg_clk`` spread                                 5.0 ps                        3.7 ps                        .
-worst clock pin slew                               49.2 ps                       39.5 ps                       60 ps
+``clk`` insertion to the tile clock pins           375.0 to 381.5 ps             253.0 to 259.1 ps             .
+tile port registers' mean arrival, from its view   190.3 ps                      125.3 ps                      .
+``clk`` insertion to the registers, least to most  564.7 to 576.1 ps             369.7 to 386.1 ps             .
+``clk`` spread, tile and top registers             11.4 ps                       16.4 ps                       30 ps
+``clk`` spread, flat, every port and top register  25.3 ps                       28.5 ps                       30 ps
+``cfg_clk`` insertion, least to most               87.4 to 92.8 ps               52.4 to 56.8 ps               .
+``cfg_clk`` spread                                 5.3 ps                        4.4 ps                        .
+worst clock pin slew                               51.9 ps                       47.6 ps                       60 ps
 =================================================  ============================  ============================  =========
 
 A tile's registers are counted at its clock pin's arrival plus the
-insertion of its timing view. The spread is taken over those and the
-top's registers together.
+mean port register arrival of its timing view. The spread is taken over
+those and the top's registers together. Flat timing reads each tile's
+port registers 1.9 to 5.2 ps later than its view at SS (5.2 ps at tile
+0, behind a 54.9 ps clock pin slew) and 2.3 to 3.8 ps later at FF (run
+``view-flat-1``).
 
 5. Resets
 =========
@@ -350,14 +360,14 @@ of its own run. The shares and the results are given in the table below.
 ============================================  ======  =========  =================  =====================
 Level                                         Share   Limit      Worst rail         Run
 ============================================  ======  =========  =================  =====================
-tile, M5 pins to its cells                    0.3%    2.1 mV     0.26%              ``tile-full-7``
-top, bump feed points to cells and tile pins  1.7%    11.9 mV    1.31%              ``top-full-9``
-block, bump feed points to tile cells         2.0%    14.0 mV    1.57%              .
+tile, M5 pins to its cells                    0.3%    2.1 mV     0.26%              ``tile-full-9``
+top, bump feed points to cells and tile pins  1.7%    11.9 mV    1.32%              ``top-full-12``
+block, bump feed points to tile cells         2.0%    14.0 mV    1.58%              .
 ============================================  ======  =========  =================  =====================
 
 The drop above the M9 straps, in the bumps, the package and the board,
 is outside this budget. The block's power at the workload is
-351.3 mW at TT (21.5 mW a tile), in run ``top-full-9``.
+353.9 mW at TT (21.6 mW a tile), in run ``top-full-12``.
 
 8. Threshold flavours and leakage
 =================================
@@ -371,24 +381,31 @@ in the table below.
 ===============  ================  ====================  ================  ====================  ============
 Figure           Tile, first       Tile, recovered       Top, first        Top, recovered        Limit
 ===============  ================  ====================  ================  ====================  ============
-run              ``tile-w5-r4``    ``tile-w5-r5``        ``top-route-7``   ``top-route-10``      .
-cells            31,811            32,726                8,032             8,432                 .
-SLVT share       25.3%             6.6%                  8.3%              4.2%                  at most 25%
-LVT share        13.9%             19.5%                 21.7%             12.2%                 .
-RVT share        60.9%             73.9%                 70.1%             83.5%                 at least 30%
-leakage at TT    101.4 uW          52.0 uW               15.8 uW           12.5 uW               recorded
+run              ``tile-w5-r4``    ``tile-w5-r7``        ``top-route-7``   ``top-route-16``      .
+cells            31,811            32,642                8,032             8,878                 .
+SLVT share       25.3%             7.6%                  8.3%              6.2%                  at most 25%
+LVT share        13.9%             19.1%                 21.7%             11.5%                 .
+RVT share        60.9%             73.4%                 70.1%             82.2%                 at least 30%
+leakage at TT    101.4 uW          54.4 uW               15.8 uW           17.2 uW               recorded
 ===============  ================  ====================  ================  ====================  ============
 
 The leakage of the whole block is that of sixteen tiles and the top's
 own cells. It was 1,638.2 uW at the first closure (16 x 101.4 uW plus
-15.8 uW) and is 844.5 uW after the recovery.
+15.8 uW) and is 887.1 uW in release 1.1 (16 x 54.371 uW plus
+17.163 uW; 844.5 uW in release 1.0). The recovery stage of the release
+took the tile from 24.6% SLVT and 102.0 uW to 7.6% and 54.4 uW, and the
+top's own cells from 10.1% SLVT and 23.7 uW to 6.2% and 17.2 uW. The
+tile's port register balance and the top's register taps added clock
+delay buffers, which stay on SLVT with the rest of the trees.
 
 9. Hand-off views
 =================
 
 ``make handoff`` writes the views of both levels under
-``build/handoff``, from the routed databases of runs ``tile-w5-r5`` and
-``top-route-10`` (run ``handoff-2`` in ``clean-4``). It reads the top's Liberty and abstract back and holds
+``build/handoff``, from the routed databases (run ``handoff-2`` in
+``clean-4`` built those of release 1.0; those of release 1.1, from runs
+``tile-w5-r7`` and ``top-route-16``, had not been built in ``clean-5``
+at this writing). It reads the top's Liberty and abstract back and holds
 their pins to the ports of the top netlist, and it hands off the merged
 GDS only if that holds the tile's own layout. A manifest gives the size
 and SHA-256 sum of every view. The views are listed in the table below.
@@ -419,25 +436,18 @@ rules, so the three SPEF files of a level carry the same parasitics.
 10. Open items
 ==============
 
-The items below are open. Each stands in the pending list of the
-sign-off configuration with its figure.
+No item stands in the pending list of either level's sign-off
+configuration. The weaknesses below are known.
 
-* The clock spread over every tile's port registers and the top's
-  registers is 71.0 ps at SS and 60.1 ps at FF, measured flat (run
-  ``flat-7``), against 30 ps. Most of it is the tile's own: its port
-  registers arrive 155.4 to 237.5 ps below its clock pin at SS, which
-  the tile's sign-off allows, since six of its sixteen clock leaves sit
-  one buffer level lower than the rest (run record "Tile clock tree
-  and the flat spread").
-  The chip's tree should be matched to the mean arrival of section 3.
-  The flow since release 1.0 balances the port registers' clock in the
-  tile and the top (run record "Port register clock and the flat
-  spread"), and with repeaters on the wrap hop (run record "Wrap hop
-  repeaters") flat timing of its tile ``tile-w5-r7`` and top
-  ``top-route-16`` (run ``flat-12``) meets setup and hold at SS and FF
-  in both modes with 25.3 ps of spread at SS and 28.5 ps at FF. Those
-  levels come from development builds and are not released, so the
-  tables of these notes stay those of release 1.0.
-* ``make signoff`` on a clean checkout (run ``clean-4``) ends in
-  failure on the flat clock spread alone; both levels give SIGNOFF
-  PASS in it and in their release runs.
+* Flat timing keeps small margins: setup +2.3 ps at SS on
+  ``scan_out[2]`` in the functional mode, where the port carries
+  nothing; hold +0.2 ps at FF on the top's core reset pipeline from
+  beside tile 7 to beside tile 9; and the clock spread 1.5 ps under its
+  limit at FF, where the tile's port registers are balanced at SS alone
+  (run ``flat-13``).
+* Tile 0's port registers read 5.2 ps later in flat timing than in its
+  view at SS, over the 5 ps sought (section 4).
+* The top's Liberty models carry the functional mode only (section 9).
+* The top's scan shift simulation, the level targets and the hand-off
+  views of run ``clean-5`` had not finished when these notes were
+  written.

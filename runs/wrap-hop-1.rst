@@ -169,7 +169,7 @@ flat mean less the view's mean         +1.9 to +5.2 ps       +2.3 to +3.8 ps
 Flat timing and the views agree within 5 ps at FF and at SS but for
 tile 0, whose port registers come 5.2 ps later than the view on the
 mean (5.6 ps at the least, 5.5 ps at the most) behind a clock pin slew
-of 54.9 ps: its leaf is a BUFx3 that drives two more loads than
+of 54.9 ps: its leaf is a BUFx3 that drives two loads besides
 tile 0's clock pin. Tiles 4 and 15, with the other two BUFx3 leaves,
 follow at 4.4 and 3.5 ps. The top's tree counts the view's mean for
 every tile; the spread over every port register and the top's
