@@ -402,10 +402,8 @@ delay buffers, which stay on SLVT with the rest of the trees.
 =================
 
 ``make handoff`` writes the views of both levels under
-``build/handoff``, from the routed databases (run ``handoff-2`` in
-``clean-4`` built those of release 1.0; those of release 1.1, from runs
-``tile-w5-r7`` and ``top-route-16``, had not been built in ``clean-5``
-at this writing). It reads the top's Liberty and abstract back and holds
+``build/handoff``, from the routed databases of runs ``tile-w5-r7`` and
+``top-route-16`` (run ``handoff-3`` in ``clean-5``). It reads the top's Liberty and abstract back and holds
 their pins to the ports of the top netlist, and it hands off the merged
 GDS only if that holds the tile's own layout. A manifest gives the size
 and SHA-256 sum of every view. The views are listed in the table below.
@@ -448,6 +446,3 @@ configuration. The weaknesses below are known.
 * Tile 0's port registers read 5.2 ps later in flat timing than in its
   view at SS, over the 5 ps sought (section 4).
 * The top's Liberty models carry the functional mode only (section 9).
-* The top's scan shift simulation, the level targets and the hand-off
-  views of run ``clean-5`` had not finished when these notes were
-  written.

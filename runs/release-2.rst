@@ -86,20 +86,18 @@ flat timing            0 misses at SS and FF in both modes: setup +2.3 ps at SS
                        driver annotated
 clock slew             every tree pin under 60 ps: tile 58.6 ps SS, 52.7 TT, 53.2 FF;
                        top 51.9 ps SS, 48.0 TT, 47.6 FF, both modes
-scan shift             tile 4 of 4 chains (756, 756, 756, 757), 1,269 cycles; the
-                       top's simulation (12,624 cycles) had not finished at this
-                       writing
-level targets          not reached at this writing; on the same databases outside
-                       the run (``targets-3``): tile SLVT 7.6%, RVT 73.4%, 54.4 uW;
-                       top SLVT 6.2%, RVT 82.2%, 17.2 uW; all pass
-hand-off views         not reached at this writing
+scan shift             tile 4 of 4 chains (756, 756, 756, 757), 1,269 cycles; top
+                       6 of 6 chains (12,096 to 12,112, 705, 283), 12,624 cycles
+level targets          placed tile utilization 57.9%; final tile SLVT 7.6%, RVT
+                       73.4%, 54.4 uW; final top SLVT 6.2%, RVT 82.2%, 17.2 uW;
+                       all pass
+hand-off views         22 views; the top's LEF and Liberty at SS, TT and FF hold
+                       2,267 of 2,267 ports; 16 copies of the tile in the merged GDS
 =====================  ================================================================
 
-At this writing ``make signoff`` had run 4 hours 50 minutes and was in
-the top's scan shift simulation, started 4 hours 30 minutes into the
-run; the four-state simulation took 18 minutes and the tile's scan
-shift 5 minutes. The results that it had not yet given are not claimed
-here.
+``make signoff`` ended with exit status 0 after 5 hours 20 minutes;
+the four-state simulation took 18 minutes, the tile's scan shift 5 and
+the top's 51.
 
 5. Record
 =========

@@ -196,13 +196,14 @@ flat-12         flat timing, both modes    0 misses: setup +2.3 ps SS, wrap hop 
 view-flat-1     view against flat report   ``top-route-16``: port registers' mean arrival +1.9 to +5.2 ps SS, +2.3 to +3.8 ps FF against the views; stops on a views report without its arrival line
 flat-check-1    flat timing, func SS       annotation check: FAIL on the stale pair of ``flat-11`` (648 loaded drivers unannotated, 1,422 in part), pass on ``top-route-16``
 tile-release-2  release, tile              SIGNOFF PASS, 28 passed, ``--release`` on the build of ``clean-5``, beside the top's flow
-clean-5         make signoff, clean clone  tile and top byte for byte as ``tile-w5-r7`` and ``top-route-16``; both levels SIGNOFF PASS; four-state, flat timing, clock slew and the tile's scan shift pass; the rest unfinished at this writing (commit ``f1a7a5d``)
+clean-5         make signoff, clean clone  tile and top byte for byte as ``tile-w5-r7`` and ``top-route-16``; both levels SIGNOFF PASS; every own check passes, exit status 0 (commit ``f1a7a5d``)
 tile-full-9     whole, tile                SIGNOFF PASS, 28 passed, in ``clean-5``
 top-full-12     whole, top                 SIGNOFF PASS, 30 passed, in ``clean-5``
 top-release-2   release, top               SIGNOFF PASS, 30 passed, ``--release`` on the build of ``clean-5``, beside ``top-full-12``
 four-state-6    four-state simulation      0 unknown control outputs over 596 clk and 104 cfg_clk cycles, in ``clean-5``
 flat-13         flat timing, both modes    0 misses: setup +2.3 ps SS, hold +0.2 ps FF, spread 25.3 ps SS, 28.5 ps FF, in ``clean-5``
 clock-slew-5    clock slew, own script     tile 58.6 ps SS, top 51.9 ps SS, every corner and mode passes, in ``clean-5``
-scan-shift-6    scan shift simulation      tile 4 of 4 chains, 1,269 cycles; top not finished at this writing, in ``clean-5``
-targets-3       level targets              tile SLVT 7.6% RVT 73.4%, 54.4 uW; top SLVT 6.2% RVT 82.2%, 17.2 uW; all pass (``tile-w5-r7``, ``top-route-16``, the databases of ``clean-5``)
+scan-shift-6    scan shift simulation      tile 4 of 4, top 6 of 6 chains, 12,624 cycles, in ``clean-5``
+targets-3       level targets              placed tile 57.9%; final tile SLVT 7.6% RVT 73.4%, 54.4 uW; top SLVT 6.2% RVT 82.2%, 17.2 uW; all pass, in ``clean-5``
+handoff-3       hand-off views             22 views, LEF and Liberty pins 2,267 of 2,267 ports, in ``clean-5``
 ==============  =========================  ===========================================
