@@ -831,3 +831,94 @@ timed endpoints in the two modes (5,654 functional, 6,642 shift). Sign-off
 run ``top-full-4`` records the same count for each of them, and counts 17
 exceptions with the case analysis. Every exception covers only the
 endpoints that its reason names.
+
+14. ECO 1
+=========
+
+ECO 1 moves the slip threshold from 96 to 112 steps (specification,
+section on ECO 1). It is made on the routed tile of release 1.1, whose
+RTL, scripts and database stay as released, so that make still builds
+release 1.1 byte for byte. The top's database is not rebuilt. Release
+1.2 is release 1.1 with the ECO tile in all sixteen places.
+
+14.1 Steps
+----------
+
+Each step is one script, run by ``make eco1`` (``flow/eco1.mk``) in
+``build/fafnir_tile_eco1``.
+
+=============  ============================  ==============================================
+Step           Script                        Work
+=============  ============================  ==============================================
+sources        ``flow/eco1_src.mk``          copy of the RTL, testbench, model and cases
+                                             with the patches of ``eco/eco1`` applied
+synthesis      ``flow/tile/synth.tcl``       the release's synthesis script and settings
+                                             on the patched RTL
+patch          ``flow/eco1/patch.tcl``       fan-in cone of ``up_slip_reg`` copied from the
+                                             resynthesized netlist, old gates swept, new
+                                             cells placed with every start cell locked
+route          ``flow/eco1/route.tcl``       the changed nets routed in a scratch session
+                                             and copied into the patched database, in
+                                             rounds until the DRC check finds no miss
+check          ``flow/tile/route_eco.tcl``   extraction and timing at SS and FF
+finish         ``flow/eco1/finish.tcl``      fill of the gaps, final database and netlist
+GDS, views     ``flow/tile/stream.py``,      GDS, and LEF, netlist, Liberty and SPEF at SS,
+               ``views_final.tcl``           TT and FF, one corner a session
+top GDS        ``flow/top/stream.py``        the release top's DEF streamed with the ECO
+                                             tile's GDS
+=============  ============================  ==============================================
+
+The cone ends at register outputs, whose names synthesis keeps, so its
+inputs are found in the routed database by name. New cells take RVT.
+A gate of the old cone is removed once none of its outputs has a load,
+and the sweep stops at nets that still drive other logic. The new
+cells start at the mean position of the cells they connect to and are
+legalized with one free site on each side, after the fill within
+3 um of them is taken out. Fill that no new cell covers is put back
+under its old name.
+
+The detailed router reroutes every regular net that it reads, fixed
+wires included, so the changed nets are routed in a scratch session
+from the patched DEF. Every other net is made special there, with a
+copy of its shapes, and the router treats it as an obstacle. Signal
+nets with M2 wiring over a cell that has a pin on a changed net, within
+three M2 tracks, are routed again as well, because their wires had
+left those pins without access. Clock nets, and nets on a path with
+less than 25 ps of setup or hold slack at SS in release 1.1, keep their
+wires. The routed nets' wiring is then copied from the scratch DEF into
+the patched database, and every other wire stays as released.
+
+The router does not hold its nets to the corner spacing and end-of-line
+rules against the special copies. After each copy the router's own DRC
+check runs on the whole tile, and every net in a miss with a routed net
+is routed again in a further round, which starts from the result of the
+round before. The rounds stop when one ends without a miss, and the
+step fails after ten.
+
+14.2 Bounds of the frozen figures
+---------------------------------
+
+The bounds in the configuration ``fafnir_tile-eco1`` follow from the
+two synthesized netlists, before any layout work. The cone of
+``up_slip_reg`` holds 52 cells in the resynthesized netlist and 33 in
+the release's, and reads the outputs of the 16 phase registers.
+
+==================  ======  =====================================================
+Figure              Bound   Derivation
+==================  ======  =====================================================
+``cells_added``     52      the new cone, copied whole, with no repair cell
+``cells_removed``   33      only gates of the old cone can lose all their loads
+``cells_resized``   0       no sizing step
+``cells_moved``     0       every start cell is locked during legalization
+``nets_rerouted``   1,853   117 changed nets (52 new cone nets, 16 register
+                            outputs and at most the 49 nets of the old cone),
+                            and up to 14 further nets for each of the 124 cells
+                            with a pin on them (52 new cells, 55 cells on the
+                            old cone's nets in the release netlist and 17 scan
+                            neighbours of the 17 registers), since a cell widened
+                            by three tracks spans 14 M2 tracks
+==================  ======  =====================================================
+
+Fill is not compared by the frozen check. The fill taken out under the
+new cells and the fill that the finish step adds are listed in the
+patch report and in run record "ECO 1".

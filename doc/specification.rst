@@ -399,3 +399,61 @@ shift mode (``scan_en`` high) both clocks run at 100 MHz.
 Clock gates, synchronizers and reset synchronizers sit behind the
 wrapper modules ``fafnir_clock_gate``, ``fafnir_sync`` and
 ``fafnir_reset_sync``.
+
+6. ECO 1
+========
+
+Release 1.2 is release 1.1 with ECO 1, which raises the slip threshold.
+The change is made on the signed-off databases of release 1.1. The RTL,
+reference model, test cases and testbench of release 1.1 stay as they
+are, and ECO 1 applies its changes to a copy of them
+(``make eco1-src``).
+
+6.1 Change
+----------
+
+In release 1.2 the first sentence of section 2.6 reads as follows, and
+the rest of section 2.6 stands.
+
+   A block is a slip event when ``|step| >= 112`` (a phase move of at
+   least 39.375 degrees between adjacent blocks).
+
+The threshold of each release is given in the table below. A step of
+exactly 112 or -112 is an event in release 1.2, and a step of 111 or
+-111 is not.
+
+=======  =====================  ==============  ========================
+Release  Event                  Phase move      Steps that are events
+=======  =====================  ==============  ========================
+1.1      ``|step| >= 96``       33.75 degrees   -128 to -96, 96 to 127
+1.2      ``|step| >= 112``      39.375 degrees  -128 to -112, 112 to 127
+=======  =====================  ==============  ========================
+
+The compare is made in the unwrap stage of each tile
+(``fafnir_unwrap``), where the slip flag is registered at stage 17. No
+register, stage or port is added or removed.
+
+6.2 Frozen items
+----------------
+
+Everything that the slip threshold does not decide is the same in
+release 1.2 as in release 1.1. The frozen items are listed in the table
+below with the section that defines them.
+
+===========================================  ======================================
+Item                                         Defined in
+===========================================  ======================================
+Ports and their timing                       Fafnir-CPR interface, sections 1 and 2
+Latency of 23 cycles on every lane           section 3
+Derotated outputs                            section 2.7
+Decisions and differential decoding          section 2.8
+Quadrant track                               sections 2.5 and 3
+First block after a core reset not an event  section 2.6
+Counter saturation at 65,535                 section 2.6
+Commands and registers                       Fafnir-CPR interface, section 3
+Resets                                       Fafnir-CPR interface, section 4
+Layout of the top                            section 4
+===========================================  ======================================
+
+The slip counters of a stream can differ between the releases only
+where a step lies between 96 and 111 in either direction.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# check_lib.tcl   Top Liberty pins against the netlist's ports
+# check_lib.tcl   Top Liberty pins and mode against the netlist
 # ------------------------------------------------------------------
 
 source flow/common/platform.tcl
@@ -18,6 +18,10 @@ set clocks {cfg_clk clk}
 
 # write_timing_model lists the supply ports as plain input pins
 set supply_names {VDD VSS}
+
+# The functional constraints hold scan_en at 0, so only a model written
+# from the shift constraints gives it setup arcs to clk.
+set mode $::env(MODE)
 
 # ------------------------------------------------------------------
 # Pins of each corner's model
@@ -70,17 +74,28 @@ foreach file $::env(TOP_LIBS) {
         if {![dict exists $ports $pin]} { lappend extra $pin }
     }
 
+    set start [string first {pin("scan_en")} $text]
+    if {$start < 0} {
+        puts "FAIL  $file has no pin scan_en"
+        exit 1
+    }
+    set scan_enable [string range $text $start [string first "\n    \}" $text $start]]
+    set scan_arcs [regexp -all {related_pin : "clk";\s*timing_type : setup_rising} $scan_enable]
+    set wrong_mode [expr {($mode eq "shift") != ($scan_arcs > 0)}]
+
     set verdict pass
-    if {[llength $missing] || [llength $extra] || [llength $turned] || $slower
+    if {[llength $missing] || [llength $extra] || [llength $turned] || $slower || $wrong_mode
             || [lsort $clock_pins] ne $clocks || [lsort $supplies] ne $supply_names} {
         set verdict FAIL
         set failed 1
     }
-    puts [format "%-4s  %s: %d signal pins against %d ports, clocks {%s}, supplies {%s}, clk tree %.1f ps" \
-        $verdict [file tail $file] [dict size $pins] [dict size $ports] [lsort $clock_pins] [lsort $supplies] $insertion]
+    puts [format "%-4s  %s: %d signal pins against %d ports, clocks {%s}, supplies {%s}, clk tree %.1f ps, scan_en setup arcs to clk %d (%s)" \
+        $verdict [file tail $file] [dict size $pins] [dict size $ports] [lsort $clock_pins] [lsort $supplies] $insertion \
+        $scan_arcs $mode]
     foreach {label list} [list missing $missing extra $extra "other direction" $turned] {
         if {[llength $list]} { puts "      $label: [lrange $list 0 9]" }
     }
     if {$slower} { puts "      clk tree not shorter than in the model before" }
+    if {$wrong_mode} { puts "      scan_en arcs do not match the $mode mode" }
 }
 if {$failed} { exit 1 }
