@@ -168,7 +168,7 @@ signoff:
 	wait $$top || status=1; \
 	wait $$tile || status=1; \
 	cat $(SIGNOFF_LOGS)/top.log $(SIGNOFF_LOGS)/tile.log; \
-	$(MAKE) eco1-top-gds || status=1; \
+	$(MAKE) eco1-top || status=1; \
 	( $(SIGNOFF) run signoff/fafnir_cpr.toml --out build/signoff/fafnir_cpr ) > $(SIGNOFF_LOGS)/cpr.log 2>&1 & cpr=$$!; \
 	( $(SIGNOFF) run signoff/fafnir_cpr_eco1.toml --out build/signoff/fafnir_cpr_eco1 ) > $(SIGNOFF_LOGS)/cpr_eco1.log 2>&1 & cpr_eco1=$$!; \
 	( $(MAKE) checks-release-1.1 ) > $(SIGNOFF_LOGS)/checks_1.1.log 2>&1 & checks_1=$$!; \

@@ -861,6 +861,8 @@ route          ``flow/eco1/route.tcl``       the changed nets routed in a scratc
                                              and copied into the patched database, in
                                              rounds until the DRC check finds no miss
 check          ``flow/tile/route_eco.tcl``   extraction and timing at SS and FF
+repair         ``flow/eco1/repair.tcl``      a faster flavour for one cell of each path
+                                             that fell below release 1.1's worst setup
 finish         ``flow/eco1/finish.tcl``      fill of the gaps, final database and netlist
 GDS, views     ``flow/tile/stream.py``,      GDS, and LEF, netlist, Liberty and SPEF at SS,
                ``views_final.tcl``           TT and FF, one corner a session
@@ -895,6 +897,12 @@ is routed again in a further round, which starts from the result of the
 round before. The rounds stop when one ends without a miss, and the
 step fails after ten.
 
+Routing the neighbours again moves some paths by a few tenths of a
+picosecond. A path whose setup slack at SS falls below the worst of
+release 1.1 (+2.947 ps in its sign-off) is repaired by moving the cell
+with the longest delay on it one flavour faster (RVT to LVT, LVT to
+SLVT), which keeps the cell's footprint and every wire.
+
 14.2 Bounds of the frozen figures
 ---------------------------------
 
@@ -908,7 +916,9 @@ Figure              Bound   Derivation
 ==================  ======  =====================================================
 ``cells_added``     52      the new cone, copied whole, with no repair cell
 ``cells_removed``   33      only gates of the old cone can lose all their loads
-``cells_resized``   0       no sizing step
+``cells_resized``   10      the repair swaps the flavour of one cell on each
+                            path that fell below release 1.1's worst setup at
+                            SS, and stops with an error beyond 10 swaps
 ``cells_moved``     0       every start cell is locked during legalization
 ``nets_rerouted``   1,853   117 changed nets (52 new cone nets, 16 register
                             outputs and at most the 49 nets of the old cone),

@@ -8,23 +8,27 @@ ECO1_START     := $(TILE_BUILD)/final.odb
 ECO1_START_SPEF := $(TILE_BUILD)/views/fafnir_tile_final_SS.spef
 ECO1_DESIGN    := eco/eco1/fafnir_tile.json
 ECO1_REGISTERS := up_slip_reg
+
+# Worst setup slack at SS of release 1.1's tile in its sign-off, in ps
+ECO1_REPAIR_TARGET := 2.95
 ECO1_THREADS   ?= $(THREADS)
 
 ECO1_ENV := TILE_BUILD=$(ECO1_BUILD) ECO_BUILD=$(ECO1_BUILD) THREADS=$(ECO1_THREADS) FLOW_HOME=$(FLOW_HOME) \
-            DESIGN_JSON=$(ECO1_DESIGN) CLOCK_SDC=$(TILE_SDC) START_ODB=$(ECO1_START) START_SPEF=$(ECO1_START_SPEF) ECO_REGISTERS="$(ECO1_REGISTERS)"
+            DESIGN_JSON=$(ECO1_DESIGN) CLOCK_SDC=$(TILE_SDC) START_ODB=$(ECO1_START) START_SPEF=$(ECO1_START_SPEF) ECO_REGISTERS="$(ECO1_REGISTERS)" \
+            REPAIR_TARGET=$(ECO1_REPAIR_TARGET)
 
 ECO1_VIEWS := $(ECO1_BUILD)/views/fafnir_tile_final.lef $(ECO1_BUILD)/views/fafnir_tile_final.v \
               $(foreach corner,SS TT FF,$(ECO1_BUILD)/views/fafnir_tile_final_$(corner).lib \
                   $(ECO1_BUILD)/views/fafnir_tile_final_$(corner).spef $(ECO1_BUILD)/views/fafnir_tile_final_$(corner).port_clock)
 
-.PHONY: eco1 eco1-synth eco1-route eco1-final eco1-views eco1-top-gds
+.PHONY: eco1 eco1-synth eco1-route eco1-final eco1-views eco1-top
 
-eco1:        eco1-final eco1-views eco1-top-gds
+eco1:        eco1-final eco1-views eco1-top
 eco1-synth:  $(ECO1_BUILD)/synth.v
-eco1-route:  $(ECO1_BUILD)/routed.odb
+eco1-route:  $(ECO1_BUILD)/repaired.odb
 eco1-final:  $(ECO1_BUILD)/final.gds
 eco1-views:  $(ECO1_VIEWS)
-eco1-top-gds: $(ECO1_TOP_BUILD)/final.gds
+eco1-top:    $(ECO1_TOP_BUILD)/final.gds
 
 # Runs one step with its log, time-out and run time.
 define eco1_run
@@ -50,7 +54,8 @@ ECO1_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 $(eval $(call eco1_stamp,synth,$(ECO1_DESIGN) $$(ECO1_RTL) flow/tile/synth.tcl flow/common/platform.tcl $(TILE_SDC),))
 $(eval $(call eco1_stamp,patch,flow/eco1/patch.tcl $(TILE_COMMON),$(ECO1_BUILD)/synth.v $(ECO1_START)))
 $(eval $(call eco1_stamp,route,flow/eco1/route.tcl $(TILE_COMMON) $(TILE_SDC),$(ECO1_BUILD)/patched.odb $(ECO1_START_SPEF)))
-$(eval $(call eco1_stamp,finish,flow/eco1/finish.tcl flow/tile/stream.py $(TILE_COMMON),$(ECO1_BUILD)/routed.odb))
+$(eval $(call eco1_stamp,repair,flow/eco1/repair.tcl $(TILE_COMMON) $(TILE_SDC),$(ECO1_BUILD)/routed.odb))
+$(eval $(call eco1_stamp,finish,flow/eco1/finish.tcl flow/tile/stream.py $(TILE_COMMON),$(ECO1_BUILD)/repaired.odb))
 $(eval $(call eco1_stamp,views,flow/tile/views_final.tcl flow/tile/view_conditions.tcl flow/tile/views_clock.tcl $(TILE_COMMON) $(TILE_SDC),$(ECO1_BUILD)/final.odb))
 
 # ------------------------------------------------------------------
@@ -85,6 +90,15 @@ $(ECO1_BUILD)/routed.odb: $(ECO1_BUILD)/stamps/route.sha256
 	$(call eco1_run,routed_check_ss,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=routed CORNER=SS)
 	$(call eco1_run,routed_check_ff,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=routed CORNER=FF)
 	@grep -H -E '^(tns|worst slack)' $(ECO1_BUILD)/reports/routed_timing_SS.txt $(ECO1_BUILD)/reports/routed_timing_FF.txt
+
+# Paths that the ECO left below the release's worst setup at SS get a
+# faster flavour on one cell each, and both corners are checked again.
+$(ECO1_BUILD)/repaired.odb: $(ECO1_BUILD)/stamps/repair.sha256
+	$(call eco1_run,repair,$(TILE_OPENROAD) flow/eco1/repair.tcl,CORNER=SS)
+	@grep '^repair:' $(ECO1_BUILD)/logs/repair.log
+	$(call eco1_run,repaired_check_ss,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=repaired CORNER=SS)
+	$(call eco1_run,repaired_check_ff,$(TILE_OPENROAD) flow/tile/route_eco.tcl,ROUTE_STEP=check ROUTE_DB=repaired CORNER=FF)
+	@grep -H -E '^(tns|worst slack)' $(ECO1_BUILD)/reports/repaired_timing_SS.txt $(ECO1_BUILD)/reports/repaired_timing_FF.txt
 
 .PHONY: eco1-route-round
 eco1-route-round:

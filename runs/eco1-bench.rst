@@ -97,15 +97,18 @@ first block after a reset not masked   ``slip_threshold`` block 0, 8 for 7
 3. ECO 1 RTL
 ============
 
-The ECO 1 configurations were not yet in the repository, so these runs
-used copies of ``signoff/fafnir_tile.toml`` and ``signoff/fafnir_cpr.toml``
-whose design entries name ``eco/eco1/fafnir_tile.json`` and
-``eco/eco1/design.json``, with ``-j 4``. The results are given in the
-table below, from runs ``eco1-bench-tile-1`` and ``eco1-bench-top-1``
-(``--only lock,design,bench``), ``eco1-coverage-tile-1`` and
-``eco1-coverage-top-1`` (``--only coverage``), and
-``eco1-mutants-tile-1`` and ``eco1-mutants-top-1``
-(``--only mutants``).
+The first runs used copies of ``signoff/fafnir_tile.toml`` and
+``signoff/fafnir_cpr.toml`` whose design entries name
+``eco/eco1/fafnir_tile.json`` and ``eco/eco1/design.json``, with
+``-j 4``, before the ECO 1 configurations existed. The results are
+given in the table below, from runs ``eco1-bench-tile-1`` and
+``eco1-bench-top-1`` (``--only lock,design,bench``),
+``eco1-coverage-tile-1`` and ``eco1-coverage-top-1`` (``--only
+coverage``), and ``eco1-mutants-tile-1`` and ``eco1-mutants-top-1``
+(``--only mutants``). The whole sign-off runs of the configurations
+``fafnir_tile-eco1`` and ``fafnir_cpr-eco1`` (``tile-eco1-full-1`` and
+``top-eco1-full-1``) then passed bench, coverage, mutants and the
+gate-level runs on the ECO's synthesized and final netlists as well.
 
 ======================  ==========================  ==========================
 Check                   Tile                        Top
@@ -132,10 +135,6 @@ caught by ``extremes``.
 4. Not checked
 ==============
 
-The runs above used copies of the ECO 1 configurations, not the
-configurations themselves, and the continuous integration script was
-not run whole. Its ECO 1 steps were run alone: the copy and the cases
-passed, and both bench steps failed because their configurations were
-missing. Gate-level simulation, equivalence and the physical ECO are
-not covered by this record, and mutants were drawn with the default
-seed only.
+Mutants were drawn with the default seed only. The continuous
+integration script, with its four ECO 1 steps, was run whole on a clean
+clone of the commit that holds this record.

@@ -64,6 +64,7 @@ top-route-13  stopped      .           .           .          .         .    .  
 top-route-14  routed       +14.8       0.0         +2.2 FF    0         0    .             Port register clock
 top-route-15  routed       +12.7       0.0         +5.5 FF    0         0    .             Port register clock
 top-route-16  routed       +15.2       0.0         +0.7 FF    0         0    1,168.8       Wrap hop repeaters
+tile-eco1-r1  ECO, routed  +2.6        0.0         +5.1 SS    0         0    4,208.2       ECO 1
 ============  ===========  ==========  ==========  =========  ========  ===  ============  ==============================
 
 The tile's worst setup slack at placement is +9.8 ps in runs
@@ -110,7 +111,10 @@ with the data pins' slew, and the setup allowance at the tile clock
 pins in its setup repairs, on 10 threads. Run ``top-route-16`` rebuilt
 that top from its placement with the wrap hop's repeaters, on 10
 threads; its area is the cell area of its sign-off run (record "Wrap
-hop repeaters").
+hop repeaters"). Run ``tile-eco1-r1`` is ECO 1 on the tile of
+``tile-w5-r7`` (``make eco1``, 12 threads), with the sign-off figures
+of ``tile-eco1-full-1``; overflow is that of its scratch global routes,
+and DRC the misses left by its last round (record "ECO 1").
 
 2. Bench and sign-off runs
 ==========================

@@ -32,3 +32,19 @@ fafnir_tile,setup_slack_ns,0.002947
 fafnir_tile,synth_cells,30089
 fafnir_tile,timed_endpoints,15516
 fafnir_tile,wire_length_um,96892.3
+fafnir_tile-eco1,bench_cycles,3267
+fafnir_tile-eco1,bench_lane_latency_spread,0
+fafnir_tile-eco1,bench_latency_cycles,23
+fafnir_tile-eco1,bench_symbols_per_cycle,64
+fafnir_tile-eco1,cell_area_um2,4208.15
+fafnir_tile-eco1,core_area_um2,6811.19
+fafnir_tile-eco1,die_area_um2,7052.35
+fafnir_tile-eco1,excepted_endpoints,0
+fafnir_tile-eco1,exceptions,1
+fafnir_tile-eco1,hold_slack_ns,0.005088
+fafnir_tile-eco1,period_ns,0.888
+fafnir_tile-eco1,power_mw,21.6364
+fafnir_tile-eco1,setup_slack_ns,0.003006
+fafnir_tile-eco1,synth_cells,28413
+fafnir_tile-eco1,timed_endpoints,15516
+fafnir_tile-eco1,wire_length_um,97255.6

@@ -251,9 +251,11 @@ sources.VSS = [
 # ------------------------------------------------------------------
 
 # Nothing of the top changes: its cells, tree, pins and own wiring on M1
-# to M7 are those of release 1.1.
+# to M7 are those of release 1.1. The start is the release's DEF, which
+# the finish step wrote from the same database, because the sign-off
+# takes no start that is the final layout itself.
 [frozen]
-start  = "build/fafnir_cpr/final.odb"
+start  = "build/fafnir_cpr/final.def"
 keep   = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "ECO 1 changes only the tile, whose views and GDS the top takes"

@@ -168,7 +168,7 @@ max    = 33
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 10
 
 [[goal]]
 figure = "cells_moved"

@@ -7,7 +7,7 @@ set out_dir $::env(ECO_BUILD)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-read_db $out_dir/routed.odb
+read_db $out_dir/repaired.odb
 source flow/common/openroad.tcl
 
 # ------------------------------------------------------------------
