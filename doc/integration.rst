@@ -478,8 +478,8 @@ Figure                                     Release 1.1             Release 1.2  
 =========================================  ======================  ======================  ======================
 tile setup at SS, TT, FF                   +2.9, +36.8, +53.7 ps   +3.0, +36.9, +54.0 ps   ``tile-eco1-full-1``
 tile hold at SS, TT, FF                    +5.1, +7.6, +8.3 ps     +5.1, +7.3, +8.1 ps     ``tile-eco1-full-1``
-top setup at SS, TT, FF                    +13.2, +137.5, +202.1   {TOP_SETUP}             ``top-eco1-full-1``
-top hold at SS, TT, FF                     +21.8, +10.8, +0.7      {TOP_HOLD}              ``top-eco1-full-1``
+top setup at SS, TT, FF                    +13.2, +137.5, +202.1   +13.0, +137.3, +201.8             ``top-eco1-full-1``
+top hold at SS, TT, FF                     +21.8, +10.8, +0.7      +21.8, +10.7, +0.7              ``top-eco1-full-1``
 flat setup at SS, hold at FF               +2.3 ps, +0.2 ps        +2.1 ps, +0.2 ps        ``flat-eco1-2``
 flat clock spread at SS, FF                25.3 ps, 28.5 ps        25.4 ps, 28.2 ps        ``flat-eco1-2``
 port registers flat against view, SS       +1.9 to +5.2 ps         +2.0 to +5.4 ps         ``view-flat-eco1-1``

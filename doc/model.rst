@@ -158,3 +158,13 @@ The worst arctangent error is 1.358 steps of the 1,024 circle, which
 is 0.34 of a phi step. Most of it comes from the truncation of
 ``z >> 4``, which loses up to one step, and the rest from the residual
 angle after ten iterations. The self-test allows 1.5 steps.
+
+6. ECO 1
+========
+
+The model of release 1.2 is the release model with ``SLIP_THRESHOLD``
+at 112, as ``eco/eco1/model.patch`` gives it. The same patch adds the
+case ``slip_threshold`` to the generator and makes ``saturate`` a pair
+of cycles. ``make eco1-cases`` writes the patched cases into
+``eco/eco1/tests.patch``, and ``make eco1-check-cases`` regenerates
+them in the patched copy and fails on the first line that differs.

@@ -619,3 +619,22 @@ registers that synthesis removes as constants (bit 0 of the
 arctangent's angle) are listed for the sign-off comparison instead.
 After freeze, an RTL change needs a reason from a report, a review
 finding or a failing test, written in its commit message.
+
+8. ECO 1
+========
+
+ECO 1 changes the slip threshold to 112 (Fafnir-CPR specification,
+section 6). Its model, cases and testbench are patches of the release
+sources in ``eco/eco1``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src``, so that the release testbench and cases stay as
+they are and keep passing on release 1.1. The patched cases add
+``slip_threshold``, which steps by exactly 95, 96, 111, 112, 127, -96,
+-111, -112 and -128 at every block position and after a minimum core
+reset, and the ``slips`` run plays it after ``slips``, so the number of
+runs stays at twelve. ``saturate`` repeats a pair of cycles, since at
+112 no single repeated cycle makes every block an event. The patched
+testbench fails on the release 1.1 RTL and passes on the ECO RTL at
+both levels, and its coverage and mutants pass in the sign-off of the
+configurations ``fafnir_tile-eco1`` and ``fafnir_cpr-eco1`` (run
+records "ECO 1 testbench on the patched sources" and "ECO 1"). CI runs
+the patched testbench on both configurations.

@@ -210,7 +210,23 @@ on all 20 items (netlist, placement, clock tree, pins, pin order,
 outline, base layers and the wiring of M1 to M7 with its vias), and the
 four frozen figures are 0.
 
-{TOP_TABLE}
+The sign-off figures of the top, release 1.1 (run ``top-full-12``)
+against release 1.2 (run ``top-eco1-full-1``), are given in the table
+below.
+
+========================  ======================  ======================
+Figure, ps                Release 1.1             Release 1.2
+========================  ======================  ======================
+setup, func, SS TT FF     +13.2, +137.5, +202.1   +13.0, +137.3, +201.8
+hold, func, SS TT FF      +21.8, +10.8, +0.7      +21.8, +10.7, +0.7
+setup, shift, SS TT FF    +367.2, +393.3, +406.6  +367.2, +393.3, +406.6
+static IR drop            1.32%                   1.32%
+power at the workload     353.9 mW                354.2 mW
+========================  ======================  ======================
+
+The worst setup at SS is still the output path of ``scan_out[2]``
+from tile 15 (+13.0 ps against +13.2 ps). The top's paths moved by up
+to 0.3 ps, through the ECO tile's models.
 
 9. Own checks
 =============
@@ -231,7 +247,9 @@ view against flat      tile port registers +2.0 to +5.4 ps at SS (tile 0) and +2
                        +4.0 ps at FF later than in the view (``view-flat-eco1-1``)
 clock slew             every tree pin under 60 ps: tile 58.7 ps SS, top 53.2 ps SS at
                        tile 0's clock pin (``clock-slew-eco1-2``)
-scan shift             {SCAN}
+scan shift             tile 4 of 4 chains (756, 756, 756, 757), 1,269 cycles; top 6 of
+                       6 chains (12,096 to 12,112, 705, 283), 12,624 cycles, with the
+                       ECO tile (``scan-shift-eco1-2``)
 level targets          tile SLVT 7.5%, RVT 73.4%, 54.382 uW at TT; top as released
                        (``targets-eco1-2``)
 hand-off views         25 views; LEF of both levels equal to release 1.1's; the top's
@@ -249,7 +267,32 @@ before the repair as well (``scan-shift-eco1-1``).
 10. DRC windows
 ===============
 
-{DRC}
+The sign-off's DRC check runs the kit's deck on a sample of 36 of the
+tile's 76 windows of about 10 um, and does not judge markers in the 11
+rules that stock blocks also break. The default draw of run
+``tile-eco1-full-1`` and seven more (``--only drc --seed`` 1 to 7, runs
+``drc-tile-eco1-1`` to ``drc-tile-eco1-7``) checked every window of the
+ECO tile, as ``scripts/drc_coverage.py`` read them from the runs' window
+cuts, and none found a judged marker. The figures are given in the table
+below.
+
+=======================  =======  ===========  ======  ==========  ======
+Run                      Windows  New windows  Judged  Not judged  Time s
+=======================  =======  ===========  ======  ==========  ======
+``tile-eco1-full-1``     36       36           0       17,152      332
+``drc-tile-eco1-1``      36       22           0       17,239      259
+``drc-tile-eco1-2``      36       5            0       17,109      281
+``drc-tile-eco1-3``      36       6            0       17,068      305
+``drc-tile-eco1-4``      36       5            0       17,381      305
+``drc-tile-eco1-5``      36       0            0       17,448      323
+``drc-tile-eco1-6``      36       1            0       16,706      354
+``drc-tile-eco1-7``      36       1            0       17,355      328
+union                    76       .            0       36,008      .
+=======================  =======  ===========  ======  ==========  ======
+
+Most markers that are not judged lie in V4.M5.AUX.2 (18,906 distinct)
+and V2.M3.AUX.2 (9,453), as in release 1.1. The top's sign-off run
+checked 312 of the top's 1,560 windows, with no judged marker and 231,568 markers in the 15 rules that stock blocks also break, and no further draw was run on the top.
 
 11. Sums
 ========

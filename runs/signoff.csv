@@ -16,6 +16,23 @@ fafnir_cpr,setup_slack_ns,0.013168
 fafnir_cpr,synth_cells,4901
 fafnir_cpr,timed_endpoints,12296
 fafnir_cpr,wire_length_um,167703
+fafnir_cpr-eco1,bench_cycles,3267
+fafnir_cpr-eco1,bench_lane_latency_spread,0
+fafnir_cpr-eco1,bench_latency_cycles,23
+fafnir_cpr-eco1,bench_symbols_per_cycle,64
+fafnir_cpr-eco1,cell_area_um2,1168.83
+fafnir_cpr-eco1,core_area_um2,152729
+fafnir_cpr-eco1,die_area_um2,154831
+fafnir_cpr-eco1,excepted_endpoints,3658
+fafnir_cpr-eco1,exceptions,17
+fafnir_cpr-eco1,hold_slack_ns,0.000738
+fafnir_cpr-eco1,max_delays_ns,13.832
+fafnir_cpr-eco1,period_ns,0.888
+fafnir_cpr-eco1,power_mw,354.167
+fafnir_cpr-eco1,setup_slack_ns,0.013038
+fafnir_cpr-eco1,synth_cells,4901
+fafnir_cpr-eco1,timed_endpoints,12296
+fafnir_cpr-eco1,wire_length_um,167703
 fafnir_tile,bench_cycles,3267
 fafnir_tile,bench_lane_latency_spread,0
 fafnir_tile,bench_latency_cycles,23
