@@ -301,8 +301,9 @@ The SHA-256 sums of the final databases, GDS files and hand-off views
 of release 1.2 on the build of this checkout are given in the table
 below, as ``scripts/release_sums.sh 1.2`` printed them. The top's
 database, its netlist and every LEF and SDC equal release 1.1's. The
-top's SPEF files carry the date of their writing, so their sums differ
-from run to run.
+GDS files carry the time of their writing in their headers, and the
+top's SPEF files the date, so their sums differ from run to run; a
+rebuild is compared on the databases, netlists and models.
 
 =====================================================  ============  ================================================================
 File                                                          Bytes  SHA-256
@@ -338,13 +339,23 @@ build/handoff/release-1.2/sdc/fafnir_tile.func.sdc             4388  2adce0cb86e
 build/handoff/release-1.2/sdc/fafnir_tile.shift.sdc            2711  9316883f8426a161a2755dca4825ae7a0d1d9697a4452fd1eeb1733a757d89ef
 =====================================================  ============  ================================================================
 
-12. Not run
+12. Rebuild
+===========
+
+``make eco1`` was run a second time, in a fresh clone of commit
+``91d6085`` on 4 threads, from the same release 1.1 tile (run
+``tile-eco1-r2``). Its routing took the same nine rounds with the same
+misses (27, 14, 8, 5, 3, 4, 6, 2, 0), and its routed, repaired and
+final databases, its netlist, its LEF and its Liberty at SS and FF
+equal those of ``tile-eco1-r1`` (12 threads) byte for byte. Its GDS
+differs in the 1,014 bytes of its header times alone.
+
+13. Not run
 ===========
 
 ``make signoff`` from a clean checkout has not been run for release
 1.2, so these figures come from the build of this checkout, whose
 release 1.1 databases equal those of ``clean-5``. The ECO's routing
 ended clean only in its ninth round, since the scratch router does not
-see every rule against the held wiring, and whether a rebuild takes the
-same rounds was not checked. The top's DRC windows beyond one sample
-were not checked.
+see every rule against the held wiring. The top's DRC windows beyond
+one sample were not checked.

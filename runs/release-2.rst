@@ -124,8 +124,10 @@ of release 1.1 are given in the table below, as
 ``scripts/release_sums.sh 1.1`` printed them on the build of
 ``f1a7a5d``'s databases (the final databases equal those of
 ``clean-5``) and its hand-off views (``make handoff-1.1``, run
-``handoff-4``). The top's SPEF files carry the date of their writing,
-so their sums differ from run to run.
+``handoff-4``). The GDS files carry the time of their writing in
+their headers, and the top's SPEF files the date, so their sums differ
+from run to run; a rebuild is compared on the databases, netlists and
+models.
 
 ===================================================  ============  ================================================================
 File                                                        Bytes  SHA-256

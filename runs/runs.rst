@@ -228,5 +228,6 @@ clock-slew-eco1-2    clock slew, release 1.2     tile 58.7 ps SS, top 53.2 ps SS
 four-state-eco1-1    four-state, release 1.2     0 unknown control outputs over 596 clk and 104 cfg_clk cycles (ECO synthesis netlist)
 scan-shift-eco1-2    scan shift, release 1.2     final ECO tile: tile 4 of 4, top 6 of 6 chains, 12,624 cycles (``scan-shift-eco1-1`` before the repair, the same)
 targets-eco1-2       level targets, release 1.2  final ECO tile SLVT 7.5% RVT 73.4%, 54.382 uW; top as released; all pass
+tile-eco1-r2         ECO, second build           ``make eco1`` in a fresh clone on 4 threads: same 9 rounds, final.odb, netlist, LEF and Liberty equal to ``tile-eco1-r1``
 handoff-eco1-2       hand-off views, 1.2         ``make handoff``: 25 views, LEF equal to release 1.1, both modes' Liberty 2,267 of 2,267 ports
 ===================  ==========================  ===========================================
