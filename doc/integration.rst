@@ -203,17 +203,21 @@ checks these paths directly, because the models' arcs count from the
 =========
 
 ``clk`` (888 ps) and ``cfg_clk`` (5 ns) are asynchronous to each other.
-Both run at 10 ns in the shift mode. ``clk`` enters at the middle of the
-north edge. Its tree runs down the centre of the column and pairs
-tiles two apart, so that every node stands one equal length of wire
-from both of its children, with a leaf at each tile's clock pin. The
-top's own registers are balanced, by taps near the column centre and on
-each side, to the tile pins plus the mean clock arrival at the tiles'
-port registers that the tile's views give. ``cfg_clk`` reaches only the
-top strip. The figures of run ``top-route-16`` at SS and FF on
-extracted parasitics are given in the table below, and the spread
-measured flat, over every tile's port registers and the top's
-registers, in the last row but one (run ``flat-13``).
+Both run at 10 ns in the shift mode. Either clock may be held low and
+restarted, and its domain keeps its state meanwhile. A command stays
+BUSY until ``clk`` runs.
+
+``clk`` enters at the middle of the north edge. Its tree runs down the
+centre of the column and pairs tiles two apart, so that every node
+stands one equal length of wire from both of its children, with a leaf
+at each tile's clock pin. The top's own registers are balanced, by taps
+near the column centre and on each side, to the tile pins plus the mean
+clock arrival at the tiles' port registers that the tile's views give.
+``cfg_clk`` reaches only the top strip. The figures of run
+``top-route-16`` at SS and FF on extracted parasitics are given in the
+table below, and the spread measured flat, over every tile's port
+registers and the top's registers, in the last row but one (run
+``flat-13``).
 
 =================================================  ============================  ============================  =========
 Figure                                             SS                            FF                            Limit

@@ -108,9 +108,11 @@ one ``clk`` cycle for all sixteen counters at once:
 When the core's acknowledge reaches the configuration domain, the
 holding registers are copied into SNAPSHOT_0 to SNAPSHOT_15 (for a
 command with SNAPSHOT set), and BUSY falls once the handshake has
-returned to idle. The SNAPSHOT registers are valid whenever BUSY is
-low. They are never written while the core writes the holding
-registers, so a read never returns a mixed value.
+returned to idle. With both clocks running and the core out of reset,
+BUSY falls at most seven ``cfg_clk`` cycles after the write is accepted.
+The SNAPSHOT registers are valid whenever BUSY is low. They are never
+written while the core writes the holding registers, so a read never
+returns a mixed value.
 
 A slip counter increments by one for each slip event of its block and
 stays at 65,535 once there. An event in the cycle of a SNAPSHOT without
@@ -178,9 +180,9 @@ the counters and the holding registers untouched.
 A command that was accepted before the configuration reset started
 stays raised for at least one ``cfg_clk`` cycle, which is longer than
 the core's request synchronizer needs, so it completes in the core
-unless the core is itself in reset. Its snapshot does not reach the
-SNAPSHOT registers, which the reset clears, and its clear takes
-effect.
+unless the core is itself in reset or ``clk`` is stopped. Its snapshot
+does not reach the SNAPSHOT registers, which the reset clears, and its
+clear takes effect.
 
 The minimum ``cfg_rst_n`` low time is 4 ``cfg_clk`` cycles with both
 clocks running. In that time the core sees the request fall and drops
@@ -192,6 +194,9 @@ its acknowledge, so the handshake starts clean on both sides.
 The two resets are independent. Asserted together, each acts as above
 in its own domain. A command in progress is then lost, and BUSY is zero
 after both resets end.
+
+After power-up, BUSY and CORE_RESET are unknown, and a COMMAND write may
+be ignored, until the core has been reset once with ``clk`` running.
 
 5. Scan
 =======

@@ -79,8 +79,8 @@ upper B bits.
 
 Because ``|i + jq|^4`` is at most 2^(4B-2), both parts of a term fit
 exactly in TERM_BITS = 4B - 1 signed bits (19 bits for B = 5). A
-symbol of an invalid cycle, or of a cycle that was not accepted because
-the core was in reset, has the term (0, 0).
+symbol of an invalid cycle, or of an edge at which the core is in
+reset, has the term (0, 0).
 
 2.3 Window sum
 --------------
@@ -89,7 +89,9 @@ The window of block k is its own four terms plus the last two terms of
 the block before it and the first two of the block after it, in stream
 order (stream indices 64c + 4k - 2 to 64c + 4k + 5). Block 0 therefore
 uses lanes 62 and 63 of cycle c - 1, and block 15 uses lanes 0 and 1 of
-cycle c + 1.
+cycle c + 1. An edge at which the core is in reset counts as an invalid
+cycle here, so block 0 of the first cycle after a core reset takes
+(0, 0) for lanes 62 and 63.
 
 .. code-block:: text
 

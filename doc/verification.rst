@@ -264,9 +264,9 @@ the sweep. In the configuration reset sweep, STATUS and the SNAPSHOT
 registers must read zero after the reset, and a following SNAPSHOT must
 complete. It must find the counters cleared when the write was accepted
 (the reset first sampled one edge before the accepting edge or later)
-and unchanged when the write was refused. A command keeps BUSY high for
-at most seven ``cfg_clk`` cycles (two synchronizers in each direction,
-each crossed twice), so both sweeps cover the whole transfer.
+and unchanged when the write was refused. Both sweeps span more than
+the bound on BUSY of the interface datasheet (Fafnir-CPR interface,
+section 3.3), so they cover the whole transfer.
 
 2.3 CORDIC direction windows
 ----------------------------
